@@ -65,6 +65,12 @@ export DCV_SPINE_GAP = 4.32
 export DCV_SPINE_END = 0
 export DCV_LOGIC_MIN = 43.2
 export DCV_CLOCK_CHANNEL = 4.32
+# Gap between stacked SRAMs. Each SRAM's rd_out[0] lies 0.048 um above its
+# south edge on M4, and M4 wants 0.072 um from the obstruction of a macro
+# abutting below: the routed top kept one spacing marker at each such pair
+# (runs/dcv_route.rst). Eight M4 tracks keep the pins on their tracks and the
+# column within the core, which the tile rows set.
+export DCV_SRAM_GAP = 0.384
 
 # SCAN
 # The top's own registers form chains 16 to 19. A chain never ends on a

@@ -31,6 +31,8 @@ dict for {name count} $sram_masters {
 if { $sram_count != 12 } {
   utl::error FLW 902 "Expected 12 SRAM macros, found $sram_masters."
 }
+# Six macros a column with a gap between neighbours (see DCV_SRAM_GAP)
+set column_height [expr { $column_height + 5 * $::env(DCV_SRAM_GAP) }]
 
 # PLAN
 # Macro and tile edges sit on a 2.16 um grid in y (rows of 0.27 um and M4

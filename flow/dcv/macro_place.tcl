@@ -69,8 +69,9 @@ foreach inst $tiles {
 # Two columns stacked north to south: skip buffer, weights, strip pair 0,
 # strip pair 1, weights, output reorder buffer. Strip macro m holds pair m / 2
 # and channel half m % 2. The west column is mirrored so that both columns face
-# their pins to the logic between them.
+# their pins to the logic between them. Neighbours stand DCV_SRAM_GAP apart.
 set spine_gap $::env(DCV_SPINE_GAP)
+set sram_gap $::env(DCV_SRAM_GAP)
 set side_width [expr { 2 * $tile_width + $tile_gap + $spine_gap }]
 set columns [dict create]
 foreach inst $srams {
@@ -93,7 +94,7 @@ foreach column {0 1} {
   if { [dict size [dict get $columns $column]] != 6 } {
     utl::error FLW 913 "Spine column $column holds [dict size [dict get $columns $column]] of 6 SRAMs."
   }
-  set column_height 0
+  set column_height [expr { 5 * $sram_gap }]
   dict for {slot inst} [dict get $columns $column] {
     set column_height [expr { $column_height + [height_of $inst] }]
   }
@@ -109,7 +110,7 @@ foreach column {0 1} {
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
-    set y [expr { $y + [height_of $inst] }]
+    set y [expr { $y + [height_of $inst] + $sram_gap }]
   }
 }
 
