@@ -13,7 +13,19 @@ if {$corner eq "typical"} {
 }
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+
+# CONSTRAINTS
+# The model would count the input driving cell into every arc (25 ps), so the
+# functional SDC is read without it; the integrating level drives the pins with
+# its own cells.
+set source [open $::env(VIEW_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set sdc $::env(VIEW_DIR)/dcv.views_$corner.sdc
+set filtered [open $sdc w]
+puts $filtered [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+close $filtered
+read_sdc $sdc
 read_spef $::env(VIEW_SPEF)
 
 # TIMING MODEL
