@@ -109,7 +109,7 @@ tile-final: $(TILE_RESULTS)/5_route.odb
 	$(TILE_FLOW) do-finish
 	$(TILE_FLOW) do-gds
 	$(call tile-corner-reports,6_final,REPORT_SPEF=$(TILE_RESULTS)/6_final.spef)
-	$(PYTHON_EXE) scripts/tile_image.py $(TILE_RESULTS)/6_final.gds $(BUILD_DIR)/dcv_tile_final.png
+	$(PYTHON_EXE) scripts/layout_image.py $(TILE_RESULTS)/6_final.gds $(BUILD_DIR)/dcv_tile_final.png
 
 # VIEWS FOR THE TOP, from 6_final.odb
 TILE_VIEWS = $(BUILD_DIR)/views/dcv_tile

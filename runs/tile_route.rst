@@ -13,7 +13,7 @@ Layout
 .. image:: dcv_tile_route.png
    :width: 240
 
-The picture is drawn by ``scripts/tile_image.py`` from the GDS.
+The picture is drawn by ``scripts/layout_image.py`` from the GDS.
 
 Sign-off
 --------

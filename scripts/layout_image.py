@@ -1,4 +1,4 @@
-"""Render a routed layout from its GDS: metal M1 to M5 and the die outline."""
+"""Render a routed layout from its GDS: metal M1 up to a given layer, and the die outline."""
 import argparse
 
 import klayout.db as db
@@ -11,6 +11,8 @@ METALS = [
     ("M3", 30, 0x2e9e4a, 5),
     ("M4", 40, 0xd8843a, 5),
     ("M5", 50, 0xc0304a, 9),
+    ("M6", 60, 0x7a3ad8, 9),
+    ("M7", 70, 0x1a1a1a, 9),
 ]
 
 
@@ -19,6 +21,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--top-metal", default="M5", choices=[metal[0] for metal in METALS])
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -34,7 +37,8 @@ def main():
     handle = view.load_layout(args.gds, True)
     view.select_cell(top.cell_index(), handle)
     view.clear_layers()
-    for name, number, colour, pattern in METALS:
+    names = [metal[0] for metal in METALS]
+    for name, number, colour, pattern in METALS[: names.index(args.top_metal) + 1]:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
         properties.fill_color = colour
