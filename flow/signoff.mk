@@ -12,12 +12,15 @@ TILE_FINAL = $(TILE_RESULTS)/6_final
 
 .PHONY: signoff build-tile build-dcv handoff signoff-tile signoff-dcv own-checks
 
+# The tile's sign-off runs beside the top's build, on the cores that the top's
+# flow leaves free.
 signoff:
 	$(MAKE) --no-print-directory build-tile
-	$(MAKE) --no-print-directory build-dcv
-	$(MAKE) --no-print-directory handoff
 	status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-tile SIGNOFF_CORES=6 & tile=$$!; \
+	$(MAKE) --no-print-directory build-dcv || status=1; \
+	wait $$tile || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-dcv || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
