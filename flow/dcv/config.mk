@@ -114,5 +114,13 @@ export DCV_TILE_INSERTION = 175
 # and with M6 and M7 alone for those 1,970 nets it did not converge.
 export PRE_DETAIL_ROUTE_TCL = $(DCV_HOME)/flow/scripts/fill.tcl
 
+# ECO
+# The tile's timing model puts the setup of its scan_in pins below what flat
+# timing finds behind them (the tile's hold buffers take the slow edge of the
+# net from the south edge): at global route the top's own view had -2.4 ps
+# from scan_in[5] and flat timing -27.3 ps. The ECO repairs these sixteen
+# paths against a budget this much tighter (ps).
+export DCV_ECO_SCAN_MARGIN = 40
+
 # REPORTS
-export PRE_FINAL_REPORT_TCL = $(DCV_SCRIPTS)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(DCV_SCRIPTS)/final_hook.tcl
