@@ -66,6 +66,14 @@ dcv-grt:
 dcv-route:
 	$(DCV_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO, from the routed and filled 5_3_fillcell.odb: repairs the scan inputs'
+# paths into the tiles (flow/dcv/eco.tcl) and writes 5_4_eco.odb, which then
+# stands as 5_route.odb. It reads the database before the ECO, so it can run again.
+.PHONY: dcv-eco
+dcv-eco:
+	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(DCV_RESULTS)/5_4_eco.odb $(DCV_RESULTS)/5_route.odb
+
 # FINAL DATABASE AND GDS, from 5_route.odb
 .PHONY: dcv-final
 dcv-final:

@@ -1,0 +1,125 @@
+# ECO ON THE ROUTED TOP
+# The top's repair reads the tile's timing model, whose setup at a scan_in pin
+# leaves out part of what the flat netlist shows: the tile's own hold buffers
+# behind that pin take the slow edge of the long net from the south edge. Flat
+# timing (make flat-timing) then misses setup from scan_in[N] to tile N's first
+# scan flop while the top's own view is at its margin. This stage tightens
+# those sixteen input budgets by DCV_ECO_SCAN_MARGIN for the repair only,
+# repairs setup and hold on the routed database with extracted parasitics, and
+# reroutes the nets whose pins were added, resized or moved.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(DCV_SDC)
+set margin $::env(DCV_ECO_SCAN_MARGIN)
+set core [at_mean_arrival clk]
+set scan_inputs {}
+for {set tile 0} {$tile < 16} {incr tile} {
+  lappend scan_inputs [get_ports "scan_in\[$tile\]"]
+}
+set_input_delay {*}$core -max [expr { 400 + $margin }] $scan_inputs
+puts "ECO budget: scan_in\[0\] to scan_in\[15\] at 400 + $margin ps against [lindex $core end]"
+
+# Extracted parasitics, written and read back as the final report does:
+# extracted in place they left the slow corner at +175 ps of setup slack.
+proc eco_parasitics { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+eco_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# STATE BEFORE THE REPAIR
+proc eco_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  }
+  return $state
+}
+proc eco_report {} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  foreach port $::scan_inputs {
+    report_checks -path_delay max -from $port -format end -digits 1
+  }
+}
+eco_report
+
+# REPAIR
+# No buffer is removed, no gate cloned and no pin swapped, since these change
+# nets whose cells keep their masters and places, by which the changed nets are
+# found below. The state is taken once the fill is out.
+remove_fillers
+set before [eco_state]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+
+# Only new and resized cells move in the legalization.
+set changed {}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets on a cell that is new, resized or moved lose their wires.
+set nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach removed [dict keys $before] {
+  if { [[ord::get_db_block] findInst $removed] eq "NULL" } {
+    utl::error FLW 951 "The ECO removed $removed, whose nets it does not reroute."
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
+global_route -end_incremental
+
+# FILL, DETAILED ROUTE AND SUPPLIES
+# Fill goes in ahead of the router, as in the flow (flow/scripts/fill.tcl).
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if { ![design_is_routed] } {
+  error "Design has unrouted nets after the ECO."
+}
+
+# STATE AFTER THE REPAIR, with the ECO budgets still applied
+eco_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_report
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
