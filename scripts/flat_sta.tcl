@@ -205,8 +205,32 @@ proc load_flat_design {corner mode} {
 
   # CONSTRAINTS
   # The mode's constraints propagate the clocks only once the tree is built.
+  # OpenSTA passes no clock edge through a clock gate whose test enable is held
+  # at 1. A scan enable held at 1 therefore goes to the scan flops' own SE pins
+  # while the constraints are read, so that the port budgets' reference
+  # register (at_mean_arrival) is chosen among gated registers too, as
+  # sign-off chooses it. Read with the enable on the port, the shift mode took
+  # an ungated cfg_clk register 47 ps before the gated ones and showed hold
+  # misses on the register port that sign-off does not.
   set ::clock_tree_built 1
-  load_step read_sdc $constraints
+  rename ::set_case_analysis ::flat_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    set scan_enable [get_ports -quiet scan_en]
+    if {$value eq "1" && [llength $scan_enable] && [llength $objects] == 1
+        && [get_full_name [lindex $objects 0]] eq "scan_en"} {
+      set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+      ::flat_set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+      puts "Scan enable held at the SE pins of [llength $scan_flops] scan flops"
+      return
+    }
+    ::flat_set_case_analysis $value $objects
+  }
+  set status [catch {load_step read_sdc $constraints} message]
+  rename ::set_case_analysis {}
+  rename ::flat_set_case_analysis ::set_case_analysis
+  if {$status} {
+    return -code error $message
+  }
   foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
       cannot_run "clock [get_name $clock] is ideal"
