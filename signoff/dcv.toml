@@ -27,6 +27,45 @@ lef = "build/flow/views/dcv_tile/dcv_tile.lef"
 gds = "build/flow/results/asap7/dcv_tile/base/6_final.gds"
 lib = { slow = "build/flow/views/dcv_tile/dcv_tile_slow.lib", fast = "build/flow/views/dcv_tile/dcv_tile_fast.lib", typical = "build/flow/views/dcv_tile/dcv_tile_typical.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[31]"]
+reason = "no register of the register map has a field in bit 31, so read data bit 31 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["coarse_tlast", "skip_tlast", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the coarse and skip loaders count beats and ignore tlast (interface, coarse and skip streams), and write data bits 31 to 22 hold no register field"
+
+# CROSSINGS
+# The register port is the only crossing between the clocks (specification,
+# clocks and resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cfg.state_q[0]", "u_regs.u_core.core_ack"]
+reason = "the request level into clk and the acknowledge into cfg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.u_cfg.cfg_reset_flag", "u_regs.u_core.core_reset_flag"]
+reason = "each side's reset flag enters the other clock through that side's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg.hold_addr", "u_regs.u_cfg.hold_we", "u_regs.u_cfg.hold_wdata"]
+reason = "cfg_clk holding registers, loaded when a request is accepted and read in clk only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.read_hold"]
+reason = "clk read-data holding register, loaded before the acknowledge and read in cfg_clk only after the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["g_tile[*].u_tile.result_data"]
+reason = "a tile's result is a clk register inside the hardened tile (its Liberty view gives clk-to-result arcs), read by the clk result path: no crossing, but the search takes a macro's output as asynchronous"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
