@@ -9,8 +9,10 @@ unset_case_analysis [get_ports scan_en]
 # mode, where both clocks run at 200 MHz and sign-off times it.
 set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
-# Scan enable changes only in shift mode, whose 200 MHz clock gives it 3 ns
-# against the 600 ps that the 1 GHz clk leaves here, and it is held at 0 in
-# functional mode. Its setup to the 6,000 scan flops is therefore left to
-# sign-off's shift mode, and only its hold is repaired in the flow.
-set_false_path -setup -from [get_ports scan_en]
+# Scan enable changes only in shift mode, whose 200 MHz clock leaves it 3 ns
+# after the tester's 2 ns, and it is held at 0 in functional mode. The flow
+# times it against 3 ns from the clock edge, with the port's 400 ps input delay
+# and clock latency counted, which is 350 ps inside the shift mode's budget.
+# Left without setup here, design repair made its net a chain of some 60
+# buffers, 7.2 ns from the port to a tile's clock gate (runs/dcv_route.rst).
+set_max_delay 3000 -from [get_ports scan_en]
