@@ -73,6 +73,9 @@ for {set round 0} {$round < 40} {incr round} {
 utl::info FLW 942 [format "Spine delay: %d buffers, spine registers at %.1f ps against %.1f ps for tile registers (tile pins %.1f ps)" \
   $inserted $spine $target [expr {$target - $::env(DCV_TILE_INSERTION)}]]
 detailed_placement
+# Supplies first: global_connect passes over a cell that is already dont_touch,
+# which left 193 of these buffers without VDD and VSS on the routed top.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
     $inst setPlacementStatus FIRM

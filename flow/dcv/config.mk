@@ -97,7 +97,11 @@ export SLEW_MARGIN = 30
 export PRE_CTS_TCL = $(DCV_SCRIPTS)/clock_trunk.tcl
 # Without its own delay buffers ahead of the clock gates, the tree builder left
 # the gates at 292 to 509 ps against 345 to 527 ps (runs/dcv_route.rst).
+# Sinks are clustered within 30 um, against the builder's 50: on the routed top
+# a leaf net of the result path's line clock spanned 77 um of the spine, and 37
+# register clock pins had 61 to 115 ps of slew at TT against sign-off's 60.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_max_diameter 30 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
   -macro_clustering_size 2 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
