@@ -46,3 +46,18 @@ foreach net [$block getNets] {
   }
 }
 puts "Names without a scope: $renamed renamed, [dict size $scopes] module instances"
+
+# NETS NAMED LIKE AN INSTANCE
+# A SPEF names a net's inner nodes NET:N, which a reader takes for pin N of an
+# instance of that name: the scan enable tree's nets were named like their
+# buffers, and flat timing stopped on 'pin scan_en_tree_0_3:2 not found'. Such
+# a net gets '_net' appended.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Nets named like an instance: $renamed renamed"

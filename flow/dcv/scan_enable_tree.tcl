@@ -118,7 +118,7 @@ foreach {edge cell} $levels {
     set n [llength $loads]
     set name scan_en_tree_${level}_$count
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
     foreach load $loads {
