@@ -1,47 +1,84 @@
 Top to GDS and first sign-off
 =============================
 
-Runs ``dcv-synth`` to ``dcv-final`` of ``dcv`` on the frozen RTL (commit 8d51b01) and the flow of commit d92697a, on 8 threads, with the views of the third routed tile (``runs/tile_route.rst``).
+Two runs of ``dcv-synth`` to ``dcv-final`` of ``dcv`` on the frozen RTL (commit 8d51b01), on 8 threads, with the views of the third routed tile (``runs/tile_route.rst``). Synthesis and the floorplan's derivation are those of the first run.
 
-Floorplan and scan
-------------------
+First run (flow of commit d92697a)
+----------------------------------
 
-The tile is 62.0 x 98.0 um, so the derivation gives a core of 352.5 x 422.0 um, row channels of 10.0 um and a logic strip of 49.2 um. All 6,186 of the top's flops became scan flops and were stitched by placement: chains 16, 17 and 18 on ``clk`` with 2,037, 2,037 and 2,036 flops, chain 19 on ``cfg_clk`` with 76. No chain ends on a synchronizer's first stage. ``make sim-scan-top`` shifts a pattern through all four on the placed database.
+Core 352.5 x 422.0 um, row channels 10.0 um, logic strip 49.2 um. All 6,186 of the top's flops became scan flops and were stitched by placement into chains 16, 17 and 18 on ``clk`` (2,037, 2,037 and 2,036 flops) and chain 19 on ``cfg_clk`` (76); no chain ends on a synchronizer's first stage.
 
-Clock tree
-----------
+The trunk (three BUFx12f repeaters from the south pin to the centre), the H-tree to the 16 tile pins and the binary tree to eight spine taps are placed by ``flow/dcv/clock_trunk.tcl``, 64 buffers; the tree builder then grows trees under the taps only. Its own delay buffers (``delaybuf_*``, nine ahead of ``u_scheduler/u_cg_count``) spread the clock-gate groups from 345 to 527 ps at SS (placement estimate), and ``flow/dcv/clock_balance.tcl`` raised every group to the latest, so that the flat insertion after the tree was 560 to 648 ps, over the 600 ps bound. Earlier attempts showed why each part of the tree is there: with one tap at the centre the builder's macro tree over the 420 um spine spread the gates from 376 to 601 ps; SRAM balance buffers at the macro's origin, 84 um from its clock pin, made those paths wire-bound; a clock layer range of M6 and M7 was applied by the router to all 1,970 nets of the clock network and did not converge.
 
-The trunk (three BUFx12f repeaters from the south pin to the centre), the H-tree to the 16 tile pins and the binary tree to eight spine taps are placed by ``flow/dcv/clock_trunk.tcl``, 64 buffers. The tree builder then grows trees under the taps only. Its result spread the clock-gate groups from 345 to 527 ps at SS (placement estimate), because each gate's registers get a tree of their own depth. ``flow/dcv/clock_balance.tcl`` then put 798 buffers ahead of early gates, ungated registers and SRAM clock pins, which brought the 116 groups to 519 to 533 ps. The spine was then later than the tile registers (tile pins plus 175 ps), so 85 buffers went ahead of the tile leaves. At the end of the stage, at SS with placement estimates:
+Global route had no overflow. Detailed route fell from 7,845 violations to 10 M4 spacing markers and kept them through twenty passes, so the run was stopped. The router's reports every five passes (``5_route_drc.rpt-N``) put one marker at each of the ten places where two SRAMs were stacked edge to edge: each SRAM's ``rd_out[0]`` lies 0.048 um above its south edge on M4, and M4 wants 0.072 um from the obstruction of the macro below.
+
+Second run (flow of commit ee4027c)
+-----------------------------------
+
+Changes: 0.384 um (eight M4 tracks) between stacked SRAMs (``DCV_SRAM_GAP``), the tree builder without its delay buffers (``-no_insertion_delay``), and names without a scope renamed ahead of the final report (``flow/dcv/names.tcl``: the tree stage's repair had cloned the clock gate ``u_result_path/u_cg_skip_centre`` under a name with a '/', whose net then got no parasitics from the SPEF).
+
+Clock tree, at SS with placement estimates (``4_1_cts.log``):
 
 .. code-block:: text
 
-   tile clock pins    16 pins   349.7 to 352.7 ps
-   spine registers  6110 pins   512.6 to 588.2 ps, mean 528.3 ps
-   SRAM clock pins    12 pins   520.8 to 532.5 ps
-   tile registers     (tile pins + 162.3 to 186.3 ps)
+   spine groups before the balance   117 groups   297.2 to 502.1 ps
+   after the balance (1,034 buffers)               494.4 to 508.5 ps
+   spine delay (51 buffers)          spine registers 484.0 to 521.4 ps, mean 503.3 ps
+   tile clock pins                   321.4 ps (tile registers about 496 ps)
 
-Earlier attempts, on the previous tile's views, showed why each part is there. With one tap at the centre the tree builder's macro tree over the 420 um spine spread the gates from 376 to 601 ps. Balancing the SRAM pins with buffers placed at the macro's origin, 84 um from its clock pin, made those paths wire-bound, and at FF the SRAM clock then came 110 ps after its data registers. A clock layer range of M6 and M7 was applied by the router to all 1,970 nets of the clock network and did not converge, so the trunk takes the signal layers.
+Hold repair at FF inserted 10,874 buffers in the tree stage (6,502 endpoints, worst -71.4 ps before repair) and 279 at global route, where setup repair left +0.3 ps with the flow's constraints. Global route: no overflow, 15.7% of the M2 to M7 resource, 890,190 um. Detailed route: 8,093, 738, 395, 7 and then 0 violations after the fifth pass, 1 h 52 min; no antenna violation. Final report with the flow's constraints at SS: worst setup slack +1.2 ps; the flow's own drop estimate 1.87%.
 
-Hold repair at FF, after the balance, inserted 11,334 buffers in the tree stage and 228 more at global route. At FF the balance made at SS does not hold: before repair, 2,232 register-to-register paths missed hold by up to 75 ps, 487 input paths by up to 83 ps and 519 SRAM input paths by up to 47 ps.
+.. image:: dcv_route.png
 
-Routing
--------
+The layout drawn by ``scripts/layout_image.py`` from the final GDS, M1 to M5: the sixteen tiles, the two SRAM columns (white) and the spine's logic between them.
 
-Global route: no overflow, 15.6% of the M2 to M7 resource, 882,389 um. Detailed route on 8 threads: the first pass took 50 minutes and left 7,845 violations, the repair passes 1,816, 453 and then 10, all metal spacing on M4. Through twenty more passes, to 2 h 26 min, the 10 markers stood unchanged, and the run was stopped as not converging, so no routed database exists yet. Where they lie is not known: the router writes its markers only at its end. M4 carries the tiles' 324 pins on each tile's edge and every SRAM pin, which are the likely places.
+Own checks on the final databases (``make flat-clock flat-timing power-ratios check-gating check-vt check-channels sim-scan sim-scan-top``, top 6_final of this run, tile 6_final of the third tile run):
+
+- Flat clock at SS, routed parasitics of both levels: insertion 409.5 to 478.9 ps (bound 600), skew 69.4 ps over 38,346 sinks (bound 100): tile flops 409.5 to 459.1 ps, top flops 432.5 to 478.9 ps, SRAM pins 444.3 to 477.8 ps. ``cfg_clk``: 42.5 to 106.5 ps.
+- Flat timing, ``func`` at SS: setup -7.7 ps at one endpoint, ``scan_in[5]`` into tile 5's first scan flop; the top's own view of that path has +23 ps, since the tile's timing model leaves out part of the delay behind its ``scan_in`` pins (four hold buffers after the slow edge of a 500 um net). ``func`` at FF: hold +22.0 ps, setup met.
+- Flat timing, ``shift`` at SS: setup -1,973 ps at 497 endpoints, all from ``scan_en``. The flow's constraints had no setup check from ``scan_en``, and design repair made its net a chain of about 60 buffers, each driving some 50 pins and the next (7.2 ns from the port to a tile's clock gate against 3 ns). ``shift`` at FF: setup -8.2 ps (14 endpoints, the same chain) and hold -17.8 ps at 36 endpoints, ``reg_addr`` and ``reg_wdata`` into the ``cfg_clk`` holding registers, against a reference register that in ``shift`` stands 47 ps before those registers' gated clock.
+- Power ratios at SS with the routed top and tile and activity from the three runs: idle 7.5% (limit 15%), half-masked 36.0% (limit 62%), the top's share of full load 15.3% (about 16% allowed). Full load 499.5 mW, of which the tiles 423.2 mW. A masked tile draws 13.9% of an active one, above the 5 to 10% that the specification assumes.
+- Flops behind clock gates 97.78% of 38,410 flat (limit 95%); SLVT 26.80% of 501,402 standard cells flat (limit 35%).
+- Channels: all pass; tile utilization 63.6% against 58 +- 3 (fails, as before).
+- Scan: ``make sim-scan`` (tile chains) and ``make sim-scan-top`` (chains 16 to 19 on the final top) pass.
+
+An ECO stage for the ``scan_in`` paths (``make dcv-eco``, ``flow/dcv/eco.tcl``) repairs the routed database against budgets 40 ps tighter. Its first run resized four cells and reached -7.4 ps against the tighter budget (about +1.6 ps expected flat), then stopped at its own check on the fill that it removes; that check was mended, and the stage has not run again.
 
 Sign-off
 --------
 
-Not run on this top, since there is no final database.
+``make signoff-dcv`` (``signoff run signoff/dcv.toml -j 8``, 70 minutes) on the second run's final database: SIGNOFF FAIL, 23 checks passed, 7 failed.
 
-Checks on earlier databases
----------------------------
+.. code-block:: text
 
-- Flat clock at SS (``scripts/flat_clock.tcl`` on the database after the tree, with placement-estimated top parasitics and the routed tile's): insertion 560 to 648 ps, over the 600 ps bound, skew 87 ps. The latest sink is ``u_result_path/skip_centre[96]``. The spine's own trees set the insertion: their latest gate group is at 527 ps before the balance, and every other group is brought up to it. On the database saved before the balance (``4_1_tree.odb``), the clock gates stand 13 to 22 cells from the clk pin, and the deepest are small groups of 7 to 21 registers (the scheduler's counters and the walkers of both loaders) at 515 to 527 ps, against 345 ps for the shallowest. The tree builder's trees over the gates, not the gated trees, differ by up to nine levels, The extra levels are the tree builder's own delay buffers (``delaybuf_*``, nine ahead of ``u_scheduler/u_cg_count``), which it adds to match its estimate of each gate's latency.
+   PASS  lock placement size design parasitics electrical slack corners equiv
+         constrained bench sdc coverage macros gatesim power lvs routing rtl
+         mutants drc levels goals
+   FAIL  structure    reg_rdata[31] constant, 12 unread inputs (not listed)
+   FAIL  crossings    1,068 crossings with no entry
+   FAIL  grid         386 supply pins of 193 clock balance buffers on no net
+   ERROR ir           those buffers' current cannot be counted
+   FAIL  clocks       slew at TT 114.56 ps (at most 60), 37 of 6,186 pins
+   FAIL  exceptions   12 of 18 exceptions match no path in any mode
+   ERROR record       runs/signoff.csv has no row for dcv
 
-A trial clock-tree stage with ``-no_insertion_delay`` added to the tree builder's arguments (variant ``exp3``, same placement, stopped before hold repair) left the gates at 292 to 509 ps before the balance, the latest being one group 41 ps after the next. After the balance and the delay the spine registers were at 488 to 561 ps and the tile pins at 335 to 338 ps, 27 ps earlier than in the run above. A next run should take that option and a balance target that leaves out a lone late group.
-- Flat timing in ``func`` at SS on the same inputs: setup -89 ps on the paths from ``scan_in[N]`` to the first scan flop of tile N, which pass four of the tile's hold buffers against the port's 400 ps budget; hold +26 ps.
-- Power ratios (``make power-ratios`` with the top's netlist after global route, without top parasitics, and the routed tile with its own): idle 7.4% (limit 15%), half-masked 35.8% (limit 62%), the top's share of full load 13.7% (about 16% allowed). Workload 488.9 mW at SS, of which the tiles 422.0 mW, the top's cells 17.9 mW and the SRAMs 49.1 mW (33.9 mW from their Liberty and 15.2 mW added as the specification's macro power). A masked tile draws 13.6% of an active one, above the 5 to 10% that the specification assumes.
-- Flat gated-flop share 97.78% and SLVT share 26.77% of 501,647 cells (``make check-gating check-vt``, top after global route, final tile).
-- Channels (``make check-channels``): 6.26 to 6.70 um between tile columns, 9.99 um between rows, 4.10 to 4.45 um to the SRAM columns, all as planned. Tile utilization 63.6% on its final database, against 58 +- 3.
-- Scan (``make sim-scan-top`` on the placed top): chains 16 to 19 shift through 2,037, 2,037, 2,036 and 76 flops.
+Figures of that run (``build/signoff/dcv/report.json``): setup slack +11.1 ps at SS and +100.6 ps at TT in ``func``, +86.9 ps at SS in ``shift``; hold slack +2.2 ps at FF; clock latency 455.8 ps and skew 64.0 ps over the top's own registers; port skew 52.2 ps; 255.8 mW on the workload at TT, of which 223.3 mW the tiles and macros; 36,154 placed cells of the top's own, 408,415 over both levels; drc 0 violations on the 310 of 1,548 windows that the deck ran on (224,296 markers in rules that stock blocks break too, not judged); mutants 86.7% (all) and 90% (control). Timed by the tile's Liberty view, the top's slack leaves out paths inside the tiles, and the shift mode holds ``scan_en`` at 1, so the scan enable chain of the flat check does not show here.
+
+Causes and what was done:
+
+- structure, crossings: all by design. ``signoff/dcv.toml`` now lists the constant and unread ports with reasons, and the register port's crossings (two synchronizers, the reset flags, the held address, data and read data, and the tiles' results, which the search takes as asynchronous because the tile is a macro).
+- grid, ir: the tree hook set ``dont_touch`` on its balance buffers before any ``global_connect``, which passes over such cells. The final hook (``flow/dcv/final_hook.tcl``) now connects them and stops on any supply pin left open; the tree hook connects before it sets ``dont_touch``.
+- clocks: a leaf net of the result path's line clock spanned 77 um of the spine under the tree builder's 50 um clusters; the third run clusters within 30 um.
+- exceptions: OpenSTA on the same netlist reports the paths under the exceptions that sign-off finds unmatched (for example ``core_ack`` to ``u_ack_sync/meta`` under the 1 ns bound, +874.7 ps). The cause is not found.
+
+A second run of the failed checks on the same layout with the final hook's supplies connected (``signoff run --only structure,crossings,grid,ir,clocks,exceptions,parasitics,power -j 6 --out build/signoff/dcv-fix``): structure, crossings, grid, parasitics and power pass, and ir passes with 1.86% on VDD (13.1 mV at ``u_wgt_fanout/wire24774``) and 1.75% on VSS against 2.5%; clocks and exceptions fail as above.
+
+Third run (variant v2, not yet signed off)
+------------------------------------------
+
+Variant ``v2`` from the second run's floorplan, with the flow of commit e4fb906 and later: the placed scan enable tree (``flow/dcv/scan_enable_tree.tcl``: after global placement the placer's 154 buffers on the net are taken out and the 6,298 loads binned into 245 BUFx4f, 25 BUFx12f and 6 BUFx12f), ``scan_en`` timed in the flow's SDC against 3 ns, supplies connected ahead of ``dont_touch``, the tree builder's leaf clusters within 30 um, and nets named like an instance renamed ahead of the final report (the tree's nets had their buffers' names, and a SPEF reader took their inner nodes for pins).
+
+- Clock tree at SS, placement estimates: spine groups 297.1 to 499.7 ps before the balance (1,016 buffers), spine registers 480.8 to 520.0 ps (mean 500.5), SRAM pins 495.5 to 509.2 ps, tile pins 320.0 to 322.8 ps. Hold repair: 10,860 buffers at the tree, 260 at global route.
+- Global route: no overflow, 15.5%, 878,338 um; worst setup slack +2.9 ps with the flow's constraints, the scan enable bound included.
+- Flat checks at global route (global-route parasitics for the top, the routed tile's own): insertion 493.7 ps, skew 57.6 ps; ``shift`` at SS passes; ``func`` at SS -5.6 ps at one endpoint, ``scan_in[4]`` into tile 4.
+- Detailed route: started on 8 threads; its result is not yet in this record.

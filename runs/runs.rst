@@ -96,3 +96,23 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 10 M4 spacing markers after 20 passes (stopped)
      - 116,074 (with macros, after the tree)
      - dcv_route.rst
+   * - top
+     - ee4027c
+     - GDS, sign-off (SIGNOFF FAIL, 7 checks)
+     - +11.1 (sign-off, SS, tile by its Liberty view); flat -7.7 at scan_in[5]
+     - 0 (sign-off)
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0 (router), drc check PASS on 310 of 1,548 windows
+     - 36,154 top cells placed; 408,415 both levels
+     - dcv_route.rst
+   * - top (v2)
+     - e4fb906 and later
+     - detailed route (not signed off)
+     - +2.9 (flow constraints, global route); flat -5.6 at scan_in[4]
+     - 0
+     - repaired, 11,120 hold buffers
+     - 0
+     - see dcv_route.rst
+     - not yet
+     - dcv_route.rst

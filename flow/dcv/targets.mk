@@ -80,7 +80,7 @@ dcv-final:
 	$(DCV_FLOW) clean_finish
 	$(DCV_FLOW) do-finish
 	$(DCV_FLOW) do-gds
-	$(PYTHON_EXE) scripts/layout_image.py $(DCV_RESULTS)/6_final.gds $(DCV_WORK)/dcv_final.png --top-metal M7
+	$(PYTHON_EXE) scripts/layout_image.py $(DCV_RESULTS)/6_final.gds $(DCV_WORK)/dcv_final.png --width 1200
 
 # PLACED REPORTS
 .PHONY: dcv-report

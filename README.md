@@ -4,7 +4,9 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its detailed route stood at 10 M4 spacing markers when the run was stopped, so it has no GDS and no full sign-off yet. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its second run is routed without violations and has a GDS, and its full sign-off passed 23 checks and failed 7 (`runs/dcv_route.rst`); the fixes of five of them are in the flow and in `signoff/dcv.toml`, and a third run with them is routed up to the figures in that record but not yet signed off. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+
+![Routed top, drawn from its GDS](runs/dcv_route.png)
 
 ## Targets
 
@@ -17,28 +19,28 @@ Figures from the runs named in `runs/runs.rst`.
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `runs/function.rst` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +61.4 ps setup at SS, +18.2 ps hold at FF, routed, extracted | `runs/tile_route.rst` (SIGNOFF PASS) |
-| clock, top | 1.0 ns at SS | +0.3 ps setup at global route with the flow's constraints; not yet extracted | `runs/dcv_route.rst` |
+| clock, top | 1.0 ns at SS | +11.1 ps setup at SS, +2.2 ps hold at FF, routed, extracted, tiles by their Liberty views (sign-off, second run); flat -7.7 ps from `scan_in[5]` into tile 5 (open) | `runs/dcv_route.rst` |
 | cells a tile | about 26,000 | 25,765 synthesized, 29,078 routed without fill | `runs/tile_route.rst` |
 | tile utilization | 58% | 57.9% at the floorplan, 63.6% on the final database (open) | `make check-channels` |
-| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (top at global route, final tile) | `make check-gating` |
-| SLVT share | at most 35% of cells | 26.77% of 501,647 cells, flat (top at global route, final tile) | `make check-vt` |
-| clock insertion, flat | at most 600 ps at SS | 560 to 648 ps after the top's clock tree, placement estimates (open) | `make flat-clock` |
-| clock skew, flat | under 100 ps | 87 ps after the top's clock tree, placement estimates | `make flat-clock` |
-| idle power | at most 15% of full load | 7.4% on the top after global route and the routed tile | `make power-ratios` |
-| half-masked layer power | at most 62% of full load | 35.8% on the top after global route and the routed tile; top share 13.7% | `make power-ratios` |
-| static IR drop | 2.5% top, 0.5% tile | tile 0.17% (sign-off); top not measured by sign-off yet | sign-off `ir` |
+| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the second run, final tile) | `make check-gating` |
+| SLVT share | at most 35% of cells | 26.80% of 501,402 cells, flat (final top of the second run, final tile) | `make check-vt` |
+| clock insertion, flat | at most 600 ps at SS | 409.5 to 478.9 ps, routed top of the second run | `make flat-clock` |
+| clock skew, flat | under 100 ps | 69.4 ps over 38,346 sinks, routed top of the second run | `make flat-clock` |
+| idle power | at most 15% of full load | 7.5% on the routed top of the second run and the routed tile | `make power-ratios` |
+| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.3% | `make power-ratios` |
+| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 1.86% on VDD, 1.75% on VSS (sign-off `ir`, second run with its supplies connected) | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 10.0 um between rows, 6.3 to 6.7 um between columns | `make check-channels` |
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top through scan insertion, the hand-built clock trunk and H-tree, the clock-tree balance and global routing, the own checks of the targets that sign-off does not measure, and CI.
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation (second run, flow of commit ee4027c), its hand-off views in `build/handoff`, flat clock insertion and skew, the power ratios and the top's IR drop, the own checks of the targets that sign-off does not measure, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's detailed route (10 M4 spacing markers left), final database, GDS, hand-off views and its full `signoff run` (`top_signoff`); `make signoff` and `make handoff` have not yet run end to end;
-- flat clock insertion over the 600 ps bound after the top's clock tree (`clock_insertion_skew`);
+- the top's sign-off: on the second run `clocks` (37 register clock pins over 60 ps of slew at TT, `dcv:clocks:slew/*`), `exceptions` (12 of 18 exceptions found to match no path, cause not found, `dcv:exceptions:paths`) and `record` (no row until a passing run, `dcv:record`) fail; `structure`, `crossings`, `grid` and `ir` pass since on the same layout (`build/signoff/dcv-fix`);
+- flat timing on the routed top: `func` at SS -7.7 ps from `scan_in[5]` into tile 5, and `shift` -1,973 ps from the chained scan enable net, which the third run replaces (`flat_timing`);
+- the third run (variant `v2` in `build/`, with the scan enable tree, the clock-slew and supply fixes) is not yet signed off; `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours), and `make dcv-eco` has not run to its end;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
-- the power ratios on the routed top's netlist, flat timing on the routed top, and the top's IR drop from sign-off (`power_ratios`, `top_ir_drop`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
 ## Use
@@ -51,7 +53,7 @@ make test
 
 It runs the model's self-tests, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
-Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (several hours on 8 cores; not yet run end to end, since the top's detailed route has not converged):
+Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (several hours on 15 cores; not yet run end to end in one go: its steps ran one by one, `runs/dcv_route.rst`):
 
 ```
 make signoff
