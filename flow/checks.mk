@@ -4,7 +4,7 @@
 # Targets of the specification that sign-off does not measure. Each check exits
 # with 1 when it fails and with 2 when it cannot run.
 CHECKS_TILE_ODB ?= $(CURDIR)/build/flow/results/asap7/dcv_tile/base/3_place.odb
-CHECKS_DCV_ODB ?= $(CURDIR)/build/flow/dcv/results/asap7/dcv/base/3_place.odb
+CHECKS_DCV_ODB ?= $(DCV_RESULTS)/3_place.odb
 CHECKS_PYTHON = openroad -no_splash -exit -python
 CHECKS_WORK = $(CURDIR)/build/checks
 

@@ -2,7 +2,7 @@
 # FLAT TIMING (dcv with the tile netlists linked in)
 # ==============================================================================
 FLOW_HOME ?= /opt/orfs/flow
-FLAT_DCV_RESULTS = $(CURDIR)/build/flow/dcv/results/asap7/dcv/base
+FLAT_DCV_RESULTS = $(DCV_RESULTS)
 FLAT_TILE_RESULTS = $(CURDIR)/build/flow/results/asap7/dcv_tile/base
 FLAT_DCV_V ?= $(FLAT_DCV_RESULTS)/6_final.v
 FLAT_DCV_SPEF ?= $(FLAT_DCV_RESULTS)/6_final.spef

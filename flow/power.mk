@@ -3,7 +3,7 @@
 # ==============================================================================
 # Each target exits with 1 when a figure misses its limit and with 2 when it
 # cannot run. Inputs default to the final results of both levels.
-POWER_TOP_RESULTS ?= $(CURDIR)/build/flow/dcv/results/asap7/dcv/base
+POWER_TOP_RESULTS ?= $(DCV_RESULTS)
 POWER_TILE_RESULTS ?= $(CURDIR)/build/flow/results/asap7/dcv_tile/base
 POWER_TOP_NETLIST ?= $(POWER_TOP_RESULTS)/6_final.v
 POWER_TOP_SPEF ?= $(POWER_TOP_RESULTS)/6_final.spef

@@ -3,7 +3,7 @@
 # ==============================================================================
 # The top's own chains 16 to 19 shifted in the top netlist, with every tile and
 # SRAM as a stub. The final database is 6_final.odb in the same folder.
-SCAN_TOP_ODB ?= $(CURDIR)/build/flow/dcv/results/asap7/dcv/base/3_place.odb
+SCAN_TOP_ODB ?= $(DCV_RESULTS)/3_place.odb
 SCAN_TOP_BAD = $(CURDIR)/build/scan_top/bad
 
 .PHONY: sim-scan-top sim-scan-top-fail

@@ -47,7 +47,7 @@ signoff-tile:
 	signoff run signoff/dcv_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv_tile
 
 signoff-dcv:
-	signoff run signoff/dcv.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv
+	signoff run signoff/dcv.toml -D variant=$(DCV_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))
 
 # The own checks on the final databases of both levels
 own-checks:

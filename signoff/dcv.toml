@@ -2,10 +2,14 @@ include = ["signoff/dcv.limits.toml", "flow/dcv/dcv.power.toml"]
 design = "designs/dcv.json"
 patience = 4
 
+# The flow variant under sign-off (DCV_VARIANT of the make targets)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/dcv/results/asap7/dcv/base/1_2_yosys.v"
-odb = "build/flow/dcv/results/asap7/dcv/base/6_final.odb"
-gds = "build/flow/dcv/results/asap7/dcv/base/6_final.gds"
+synth = "build/flow/dcv/results/asap7/dcv/$variant/1_2_yosys.v"
+odb = "build/flow/dcv/results/asap7/dcv/$variant/6_final.odb"
+gds = "build/flow/dcv/results/asap7/dcv/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
