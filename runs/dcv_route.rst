@@ -36,7 +36,7 @@ Own checks on the final databases (``make flat-clock flat-timing power-ratios ch
 
 - Flat clock at SS, routed parasitics of both levels: insertion 409.5 to 478.9 ps (bound 600), skew 69.4 ps over 38,346 sinks (bound 100): tile flops 409.5 to 459.1 ps, top flops 432.5 to 478.9 ps, SRAM pins 444.3 to 477.8 ps. ``cfg_clk``: 42.5 to 106.5 ps.
 - Flat timing, ``func`` at SS: setup -7.7 ps at one endpoint, ``scan_in[5]`` into tile 5's first scan flop; the top's own view of that path has +23 ps, since the tile's timing model leaves out part of the delay behind its ``scan_in`` pins (four hold buffers after the slow edge of a 500 um net). ``func`` at FF: hold +22.0 ps, setup met.
-- Flat timing, ``shift`` at SS: setup -1,973 ps at 497 endpoints, all from ``scan_en``. The flow's constraints had no setup check from ``scan_en``, and design repair made its net a chain of about 60 buffers, each driving some 50 pins and the next (7.2 ns from the port to a tile's clock gate against 3 ns). ``shift`` at FF: setup -8.2 ps (14 endpoints, the same chain) and hold -17.8 ps at 36 endpoints, ``reg_addr`` and ``reg_wdata`` into the ``cfg_clk`` holding registers, against a reference register that in ``shift`` stands 47 ps before those registers' gated clock.
+- Flat timing, ``shift`` at SS: setup -1,971 ps at 497 endpoints, all from ``scan_en`` (hold +22.0 ps). The flow's constraints had no setup check from ``scan_en``, and design repair made its net a chain of about 60 buffers, each driving some 50 pins and the next (7.2 ns from the port to a tile's clock gate against 3 ns). ``shift`` at FF: setup -3.4 ps (2 endpoints, the same chain), hold +0.3 ps. A first reading of ``shift`` at FF showed hold -17.8 ps at 36 endpoints, ``reg_addr`` and ``reg_wdata`` into the ``cfg_clk`` holding registers: the flat script read the constraints with ``scan_en`` held at 1 on the port, which stops the clock at every clock gate in OpenSTA, so the port budgets' reference was an ungated register 47 ps before the gated ones. Sign-off chose ``read_data_q[3]``, a gated one; the script now holds the value on the scan flops' SE pins while it reads the constraints (commit d668eba), and the figures above are from that.
 - Power ratios at SS with the routed top and tile and activity from the three runs: idle 7.5% (limit 15%), half-masked 36.0% (limit 62%), the top's share of full load 15.3% (about 16% allowed). Full load 499.5 mW, of which the tiles 423.2 mW. A masked tile draws 13.9% of an active one, above the 5 to 10% that the specification assumes.
 - Flops behind clock gates 97.78% of 38,410 flat (limit 95%); SLVT 26.80% of 501,402 standard cells flat (limit 35%).
 - Channels: all pass; tile utilization 63.6% against 58 +- 3 (fails, as before).
