@@ -81,4 +81,4 @@ Variant ``v2`` from the second run's floorplan, with the flow of commit e4fb906 
 - Clock tree at SS, placement estimates: spine groups 297.1 to 499.7 ps before the balance (1,016 buffers), spine registers 480.8 to 520.0 ps (mean 500.5), SRAM pins 495.5 to 509.2 ps, tile pins 320.0 to 322.8 ps. Hold repair: 10,860 buffers at the tree, 260 at global route.
 - Global route: no overflow, 15.5%, 878,338 um; worst setup slack +2.9 ps with the flow's constraints, the scan enable bound included.
 - Flat checks at global route (global-route parasitics for the top, the routed tile's own): insertion 493.7 ps, skew 57.6 ps; ``shift`` at SS passes; ``func`` at SS -5.6 ps at one endpoint, ``scan_in[4]`` into tile 4.
-- Detailed route: started on 8 threads; its result is not yet in this record.
+- Detailed route on 8 threads: 8,084 violations after the first pass (45 minutes); stopped during the second pass, 1 h 36 min in, to land the records, so no routed database of this run exists. The next run starts from its saved global-route database.

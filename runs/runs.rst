@@ -108,7 +108,7 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - dcv_route.rst
    * - top (v2)
      - e4fb906 and later
-     - detailed route (not signed off)
+     - detailed route (stopped in the second pass)
      - +2.9 (flow constraints, global route); flat -5.6 at scan_in[4]
      - 0
      - repaired, 11,120 hold buffers

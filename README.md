@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its second run is routed without violations and has a GDS, and its full sign-off passed 23 checks and failed 7 (`runs/dcv_route.rst`); the fixes of five of them are in the flow and in `signoff/dcv.toml`, and a third run with them is routed up to the figures in that record but not yet signed off. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its second run is routed without violations and has a GDS, and its full sign-off passed 23 checks and failed 7 (`runs/dcv_route.rst`); the fixes of five of them are in the flow and in `signoff/dcv.toml`, and a third run with them has reached detailed route and is not yet signed off. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
 ![Routed top, drawn from its GDS](runs/dcv_route.png)
 
@@ -39,7 +39,7 @@ Open, each listed with its figure in `signoff/pending`:
 
 - the top's sign-off: on the second run `clocks` (37 register clock pins over 60 ps of slew at TT, `dcv:clocks:slew/*`), `exceptions` (12 of 18 exceptions found to match no path, cause not found, `dcv:exceptions:paths`) and `record` (no row until a passing run, `dcv:record`) fail; `structure`, `crossings`, `grid` and `ir` pass since on the same layout (`build/signoff/dcv-fix`);
 - flat timing on the routed top: `func` at SS -7.7 ps from `scan_in[5]` into tile 5, and `shift` at SS -1,971 ps from the chained scan enable net, which the third run replaces (`flat_timing`);
-- the third run (variant `v2` in `build/`, with the scan enable tree, the clock-slew and supply fixes) is not yet signed off; `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours), and `make dcv-eco` has not run to its end;
+- the third run (variant `v2` in `build/`, with the scan enable tree, the clock-slew and supply fixes) was stopped in detailed route and is not yet signed off; `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours), and `make dcv-eco` has not run to its end;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
