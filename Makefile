@@ -10,6 +10,12 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
        WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ODB_PYTHON = openroad -no_splash -exit -python
 
+# A stage is rebuilt when the content of its inputs changes, not their dates
+# (scripts/stage_key.py). Every stage target removes its own key and those of
+# the stages after it; build-tile and build-dcv run a stage only when its key
+# does not match, and write the key when it succeeds.
+STAGE_KEY = python3 $(CURDIR)/scripts/stage_key.py
+
 # Flow log lines that were reviewed and are accepted: timing groups that differ
 # between the kit's SS and FF views, wire-load parasitics before placement,
 # Yosys passing over library cells, the SRAMs' single typical view read at both
@@ -45,6 +51,7 @@ TILE_MODES = func shift flow
 # SYNTHESIS
 .PHONY: tile-synth
 tile-synth:
+	$(STAGE_KEY) drop tile tile-synth
 	$(TILE_FLOW) clean_synth
 	$(TILE_FLOW) synth
 	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cells.tcl \
@@ -53,12 +60,14 @@ tile-synth:
 # FLOORPLAN, from 1_synth.odb
 .PHONY: tile-floorplan
 tile-floorplan: $(TILE_RESULTS)/1_synth.odb
+	$(STAGE_KEY) drop tile tile-floorplan
 	$(TILE_FLOW) clean_floorplan
 	$(TILE_FLOW) do-floorplan
 
 # PLACEMENT, from 2_floorplan.odb
 .PHONY: tile-place
 tile-place: $(TILE_RESULTS)/2_floorplan.odb
+	$(STAGE_KEY) drop tile tile-place
 	$(TILE_FLOW) clean_place
 	$(TILE_FLOW) do-place
 
@@ -88,6 +97,7 @@ endef
 # CLOCK TREE, from 3_place.odb
 .PHONY: tile-cts
 tile-cts: $(TILE_RESULTS)/3_place.odb
+	$(STAGE_KEY) drop tile tile-cts
 	$(TILE_FLOW) clean_cts
 	$(TILE_FLOW) do-cts
 	$(call tile-corner-reports,4_cts,)
@@ -97,6 +107,7 @@ tile-cts: $(TILE_RESULTS)/3_place.odb
 # ahead of detailed routing.
 .PHONY: tile-route
 tile-route: $(TILE_RESULTS)/4_cts.odb
+	$(STAGE_KEY) drop tile tile-route
 	$(TILE_FLOW) clean_route
 	$(TILE_FLOW) do-5_1_grt
 	$(call tile-corner-reports,5_1_grt,REPORT_GLOBAL_ROUTE=1)
@@ -105,6 +116,7 @@ tile-route: $(TILE_RESULTS)/4_cts.odb
 # FINAL DATABASE AND GDS, from 5_route.odb
 .PHONY: tile-final
 tile-final: $(TILE_RESULTS)/5_route.odb
+	$(STAGE_KEY) drop tile tile-final
 	$(TILE_FLOW) clean_finish
 	$(TILE_FLOW) do-finish
 	$(TILE_FLOW) do-gds
@@ -116,6 +128,7 @@ TILE_VIEWS = $(BUILD_DIR)/views/dcv_tile
 
 .PHONY: tile-views
 tile-views: $(TILE_RESULTS)/6_final.odb
+	$(STAGE_KEY) drop tile tile-views
 	mkdir -p $(TILE_VIEWS)
 	set -e; for corner in slow typical fast; do \
 	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv_tile/views.tcl VIEW_CORNER=$$corner \
@@ -213,11 +226,15 @@ include flow/signoff.mk
 SIGNOFF_OUT = build/signoff
 TILE_CI_ODB = $(TILE_RESULTS)/3_3_place_gp.odb
 
-.PHONY: test test-model test-function test-power-checks test-early-tile test-early-dcv
-test: test-model test-function test-power-checks ci-tile-place test-early-tile test-early-dcv
+.PHONY: test test-model test-function test-power-checks test-stage-key test-early-tile test-early-dcv
+test: test-model test-stage-key test-function test-power-checks ci-tile-place test-early-tile test-early-dcv
 
 test-model:
 	cd model && python3 -m pytest -q
+
+# The build's stage keys, on a copy of the tile's inputs
+test-stage-key:
+	tests/cases/stage_key/run.sh
 
 test-function:
 	signoff run signoff/dcv.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function

@@ -1,7 +1,8 @@
 # ==============================================================================
 # SIGN-OFF AND HAND-OFF
 # ==============================================================================
-# make signoff rebuilds both levels from the RTL to GDS, writes the hand-off
+# make signoff builds both levels from the RTL to GDS (each stage whose
+# inputs changed since it was last built), writes the hand-off
 # views, runs the sign-off command on each level and then the project's own
 # checks of the targets that the command does not measure. Every step runs even
 # when an earlier check fails, and the target then fails.
@@ -25,11 +26,21 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Each stage of a level runs unless its key shows that its results were built
+# from the same inputs; its key is written once it has succeeded, so a build
+# that stopped goes on from the stage after the last one that finished.
+define run-stages
+set -e; for stage in $(2); do \
+  if $(STAGE_KEY) check $(1) $$stage; then echo "$$stage: kept, its inputs are unchanged"; \
+  else $(MAKE) --no-print-directory $$stage; $(STAGE_KEY) write $(1) $$stage; fi; \
+done
+endef
+
 build-tile:
-	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views
+	$(call run-stages,tile,tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views)
 
 build-dcv:
-	$(MAKE) --no-print-directory dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-final
+	$(call run-stages,dcv-$(DCV_VARIANT),dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-final)
 
 # Netlist, SDC, parasitics, GDS, abstract and one Liberty model a corner, each
 # written in a session of its own

@@ -35,6 +35,7 @@ dcv-tile-views:
 # SYNTHESIS
 .PHONY: dcv-synth
 dcv-synth:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-synth
 	@test -f $(DCV_TILE_VIEWS)/dcv_tile_fast.lib || (echo "No tile views in $(DCV_TILE_VIEWS)" && false)
 	$(DCV_FLOW) clean_synth
 	$(DCV_FLOW) synth
@@ -42,28 +43,33 @@ dcv-synth:
 # FLOORPLAN, from 1_synth.odb
 .PHONY: dcv-floorplan
 dcv-floorplan:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-floorplan
 	$(DCV_FLOW) clean_floorplan
 	$(DCV_FLOW) do-floorplan
 
 # PLACEMENT, from 2_floorplan.odb
 .PHONY: dcv-place
 dcv-place:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-place
 	$(DCV_FLOW) clean_place
 	$(DCV_FLOW) do-place
 
 # CLOCK TREE, from 3_place.odb
 .PHONY: dcv-cts
 dcv-cts:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-cts
 	$(DCV_FLOW) clean_cts
 	$(DCV_FLOW) do-cts
 
 # ROUTING, from 4_cts.odb
 .PHONY: dcv-grt dcv-route
 dcv-grt:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-grt
 	$(DCV_FLOW) clean_route
 	$(DCV_FLOW) do-5_1_grt
 
 dcv-route:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-route
 	$(DCV_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO, from the routed and filled 5_3_fillcell.odb: repairs the scan inputs'
@@ -71,12 +77,14 @@ dcv-route:
 # stands as 5_route.odb. It reads the database before the ECO, so it can run again.
 .PHONY: dcv-eco
 dcv-eco:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-route
 	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(DCV_RESULTS)/5_4_eco.odb $(DCV_RESULTS)/5_route.odb
 
 # FINAL DATABASE AND GDS, from 5_route.odb
 .PHONY: dcv-final
 dcv-final:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-final
 	$(DCV_FLOW) clean_finish
 	$(DCV_FLOW) do-finish
 	$(DCV_FLOW) do-gds
