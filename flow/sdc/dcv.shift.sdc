@@ -86,36 +86,45 @@ set_output_delay {*}$config -max 2000 [get_ports {scan_out[19]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[19]}]
 
 # CROSSINGS BETWEEN CFG_CLK AND CLK
+# Each exception names pins at one end and a clock at the other. A clock start
+# with -through pins is applied by the timer, but the sign-off path search finds
+# no path under it and reports the exception as matching none (runs/dcv_route.rst).
+# An empty pin list would widen an exception to a whole clock, so it stops here.
+foreach pattern {*_sync/meta*/D *hold_we*/CLK *hold_addr*/CLK *hold_wdata*/CLK *read_hold*/CLK} {
+  if {[llength [get_pins -quiet -hierarchical $pattern]] == 0} {
+    error "crossing exceptions: no pin matches $pattern"
+  }
+}
 # Requests, acknowledges and reset flags enter the other clock through a two-flop
 # synchronizer. The path to its first stage is bounded to 1000 ps, one functional
 # clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] \
-  -through [get_pins -hierarchical *sync*/D] -to [get_clocks clk]
+  -to [get_pins -hierarchical *_sync/meta*/D]
 # The clocks are asynchronous, so the synchronizer inputs have no hold check.
 set_false_path -hold -from [get_clocks cfg_clk] \
-  -through [get_pins -hierarchical *sync*/D] -to [get_clocks clk]
+  -to [get_pins -hierarchical *_sync/meta*/D]
 # The same bound for the flags that cross from clk to cfg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] \
-  -through [get_pins -hierarchical *sync*/D] -to [get_clocks cfg_clk]
+  -to [get_pins -hierarchical *_sync/meta*/D]
 # No hold check on those synchronizer inputs either.
 set_false_path -hold -from [get_clocks clk] \
-  -through [get_pins -hierarchical *sync*/D] -to [get_clocks cfg_clk]
+  -to [get_pins -hierarchical *_sync/meta*/D]
 
 # The cfg_clk holding registers for write direction, address and data load only
 # when a request is accepted, and clk logic reads them only after the request has
 # passed its synchronizer, so they are stable there. Bounded to 1000 ps, one
 # functional clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] \
-  -through [get_pins -hierarchical {*hold_we*/QN *hold_addr*/QN *hold_wdata*/QN}] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency \
+  -from [get_pins -hierarchical {*hold_we*/CLK *hold_addr*/CLK *hold_wdata*/CLK}] -to [get_clocks clk]
 # Stable when read, so the holding registers have no hold check into clk.
-set_false_path -hold -from [get_clocks cfg_clk] \
-  -through [get_pins -hierarchical {*hold_we*/QN *hold_addr*/QN *hold_wdata*/QN}] -to [get_clocks clk]
+set_false_path -hold \
+  -from [get_pins -hierarchical {*hold_we*/CLK *hold_addr*/CLK *hold_wdata*/CLK}] -to [get_clocks clk]
 
 # The clk read-data holding register is loaded before the acknowledge and is read
 # by cfg_clk only after the acknowledge has passed its synchronizer. Bounded to
 # 1000 ps, one functional clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] \
-  -through [get_pins -hierarchical *read_hold*/QN] -to [get_clocks cfg_clk]
+set_max_delay 1000 -ignore_clock_latency \
+  -from [get_pins -hierarchical *read_hold*/CLK] -to [get_clocks cfg_clk]
 # Stable when read, so the read-data holding register has no hold check into cfg_clk.
-set_false_path -hold -from [get_clocks clk] \
-  -through [get_pins -hierarchical *read_hold*/QN] -to [get_clocks cfg_clk]
+set_false_path -hold \
+  -from [get_pins -hierarchical *read_hold*/CLK] -to [get_clocks cfg_clk]
