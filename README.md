@@ -51,7 +51,7 @@ The test command, which CI runs:
 make test
 ```
 
-It runs the model's self-tests, a test of the build's stage keys, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
+It runs the model's self-tests, tests of the build's stage keys and of the constraints' guard on crossing exceptions, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
 Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (several hours on 15 cores; not yet run end to end in one go: its steps ran one by one, `runs/dcv_route.rst`):
 
