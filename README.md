@@ -59,7 +59,7 @@ Sign-off of both levels from a clean checkout, to GDS, with the hand-off views a
 make signoff
 ```
 
-`make` alone builds both levels and the hand-off views in `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC). The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
+`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make` alone builds both levels and the hand-off views in `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC). The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
 
 ```
 make tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views
