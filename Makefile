@@ -39,109 +39,7 @@ help:
 # ==============================================================================
 # TILE (dcv_tile)
 # ==============================================================================
-TILE_CONFIG = $(CURDIR)/flow/dcv_tile/config.mk
-# The router's result depends on its thread count, so every tile stage runs on
-# the same eight.
-TILE_CORES = 8
-TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(TILE_CORES)
-TILE_RESULTS = $(BUILD_DIR)/results/asap7/dcv_tile/base
-TILE_LOGS = $(BUILD_DIR)/logs/asap7/dcv_tile/base
-TILE_MODES = func shift flow
-
-# SYNTHESIS
-.PHONY: tile-synth
-tile-synth:
-	$(STAGE_KEY) drop tile tile-synth
-	$(TILE_FLOW) clean_synth
-	$(TILE_FLOW) synth
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cells.tcl \
-	  REPORT_ODB=$(TILE_RESULTS)/1_synth.odb RUN_LOG_NAME_STEM=1_3_cells
-
-# FLOORPLAN, from 1_synth.odb
-.PHONY: tile-floorplan
-tile-floorplan: $(TILE_RESULTS)/1_synth.odb
-	$(STAGE_KEY) drop tile tile-floorplan
-	$(TILE_FLOW) clean_floorplan
-	$(TILE_FLOW) do-floorplan
-
-# PLACEMENT, from 2_floorplan.odb
-.PHONY: tile-place
-tile-place: $(TILE_RESULTS)/2_floorplan.odb
-	$(STAGE_KEY) drop tile tile-place
-	$(TILE_FLOW) clean_place
-	$(TILE_FLOW) do-place
-
-# PLACED REPORTS
-.PHONY: tile-report
-tile-report: $(TILE_RESULTS)/3_place.odb
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cells.tcl \
-	  REPORT_ODB=$(TILE_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_7_cells
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
-	  REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_SDC=$(CURDIR)/flow/sdc/dcv_tile.func.sdc \
-	  RUN_LOG_NAME_STEM=3_8_timing
-
-# STAGE REPORTS
-# Slack and clock insertion at each corner, in a session with only that
-# corner's views, in the functional mode and with scan enable free. The second
-# argument names the parasitics: placement estimates by default.
-define tile-corner-reports
-	set -e; for corner in slow fast; do for mode in func flow; do \
-	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_corner.tcl \
-	    REPORT_ODB=$(TILE_RESULTS)/$(1).odb $(2) REPORT_CORNER=$$corner \
-	    REPORT_SDC=$(CURDIR)/flow/sdc/dcv_tile.$$mode.sdc RUN_LOG_NAME_STEM=$(1)_$${mode}_$$corner; \
-	done; done
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cells.tcl \
-	  REPORT_ODB=$(TILE_RESULTS)/$(1).odb RUN_LOG_NAME_STEM=$(1)_cells
-endef
-
-# CLOCK TREE, from 3_place.odb
-.PHONY: tile-cts
-tile-cts: $(TILE_RESULTS)/3_place.odb
-	$(STAGE_KEY) drop tile tile-cts
-	$(TILE_FLOW) clean_cts
-	$(TILE_FLOW) do-cts
-	$(call tile-corner-reports,4_cts,)
-
-# ROUTING, from 4_cts.odb
-# Global routing stops on any overflow that remains, and every row is filled
-# ahead of detailed routing.
-.PHONY: tile-route
-tile-route: $(TILE_RESULTS)/4_cts.odb
-	$(STAGE_KEY) drop tile tile-route
-	$(TILE_FLOW) clean_route
-	$(TILE_FLOW) do-5_1_grt
-	$(call tile-corner-reports,5_1_grt,REPORT_GLOBAL_ROUTE=1)
-	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-
-# FINAL DATABASE AND GDS, from 5_route.odb
-.PHONY: tile-final
-tile-final: $(TILE_RESULTS)/5_route.odb
-	$(STAGE_KEY) drop tile tile-final
-	$(TILE_FLOW) clean_finish
-	$(TILE_FLOW) do-finish
-	$(TILE_FLOW) do-gds
-	$(call tile-corner-reports,6_final,REPORT_SPEF=$(TILE_RESULTS)/6_final.spef)
-	$(PYTHON_EXE) scripts/layout_image.py $(TILE_RESULTS)/6_final.gds $(BUILD_DIR)/dcv_tile_final.png
-
-# VIEWS FOR THE TOP, from 6_final.odb
-TILE_VIEWS = $(BUILD_DIR)/views/dcv_tile
-
-.PHONY: tile-views
-tile-views: $(TILE_RESULTS)/6_final.odb
-	$(STAGE_KEY) drop tile tile-views
-	mkdir -p $(TILE_VIEWS)
-	set -e; for corner in slow typical fast; do \
-	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv_tile/views.tcl VIEW_CORNER=$$corner \
-	    VIEW_ODB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_DIR=$(TILE_VIEWS) \
-	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv_tile.views.sdc RUN_LOG_NAME_STEM=7_views_$$corner; \
-	done
-
-.PHONY: tile-check-floorplan
-tile-check-floorplan: $(TILE_RESULTS)/3_place.odb
-	$(ODB_PYTHON) scripts/check_floorplan.py $< $(TILE_CONFIG)
-
-$(TILE_RESULTS)/%.odb:
-	@echo "$@ is missing: run the stage before it" && false
+include flow/dcv_tile/targets.mk
 
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement, then: no error or unreviewed warning in the
@@ -150,6 +48,7 @@ $(TILE_RESULTS)/%.odb:
 # name matched and no unconstrained endpoint.
 .PHONY: ci-tile-place
 ci-tile-place:
+	$(STAGE_KEY) drop tile tile-synth
 	$(TILE_FLOW) clean_synth clean_floorplan clean_place
 	$(TILE_FLOW) synth
 	$(TILE_FLOW) do-floorplan
@@ -167,6 +66,7 @@ ci-tile-place:
 
 .PHONY: clean-tile
 clean-tile:
+	$(STAGE_KEY) drop tile tile-synth
 	$(TILE_FLOW) clean_synth clean_floorplan clean_place clean_cts clean_route clean_finish
 	rm -rf $(TILE_VIEWS)
 

@@ -39,10 +39,10 @@ DCV_STAGES = ["dcv-synth", "dcv-floorplan", "dcv-place", "dcv-cts",
               "dcv-grt", "dcv-route", "dcv-final"]
 
 # Files each level's flow reads, as patterns from the repository's root. The
-# tile's recipes are in the Makefile, the top's in flow/dcv/targets.mk. The top
-# reads the tile through its views and its GDS, so their content is the top's
-# input, not the tile's sources.
-TILE_FILES = ["Makefile", "rtl/dcv_pkg.sv", "rtl/dcv_clock_gate*.sv", "rtl/dcv_tile*.sv",
+# tile's recipes are in flow/dcv_tile/targets.mk, the top's in
+# flow/dcv/targets.mk. The top reads the tile through its views and its GDS,
+# so their content is the top's input, not the tile's sources.
+TILE_FILES = ["rtl/dcv_pkg.sv", "rtl/dcv_clock_gate*.sv", "rtl/dcv_tile*.sv",
               "flow/dcv_tile/*", "flow/scripts/*", "flow/sdc/dcv_tile.*"]
 DCV_FILES = ["rtl/*.sv", "flow/dcv/*", "flow/scripts/*", "flow/sdc/dcv.*",
              "build/flow/views/dcv_tile/*", "build/flow/results/asap7/dcv_tile/base/6_final.gds"]

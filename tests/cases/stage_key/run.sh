@@ -9,7 +9,7 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 mkdir -p "$work/scripts" "$work/rtl" "$work/flow/sdc"
 cp "$here/scripts/stage_key.py" "$work/scripts/"
-cp "$here/Makefile" "$work/"
+mkdir -p "$work/flow"
 cp "$here"/rtl/dcv_pkg.sv "$here"/rtl/dcv_clock_gate*.sv "$here"/rtl/dcv_tile*.sv "$work/rtl/"
 cp -r "$here/flow/dcv_tile" "$here/flow/scripts" "$work/flow/"
 cp "$here"/flow/sdc/dcv_tile.* "$work/flow/sdc/"
