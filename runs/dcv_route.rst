@@ -69,7 +69,7 @@ Causes and what was done:
 - structure, crossings: all by design. ``signoff/dcv.toml`` now lists the constant and unread ports with reasons, and the register port's crossings (two synchronizers, the reset flags, the held address, data and read data, and the tiles' results, which the search takes as asynchronous because the tile is a macro).
 - grid, ir: the tree hook set ``dont_touch`` on its balance buffers before any ``global_connect``, which passes over such cells. The final hook (``flow/dcv/final_hook.tcl``) now connects them and stops on any supply pin left open; the tree hook connects before it sets ``dont_touch``.
 - clocks: a leaf net of the result path's line clock spanned 77 um of the spine under the tree builder's 50 um clusters; the third run clusters within 30 um.
-- exceptions: OpenSTA on the same netlist reports the paths under the exceptions that sign-off finds unmatched (for example ``core_ack`` to ``u_ack_sync/meta`` under the 1 ns bound, +874.7 ps). The cause is not found.
+- exceptions: OpenSTA on the same netlist reports the paths under the exceptions that sign-off finds unmatched (for example ``core_ack`` to ``u_ack_sync/meta`` under the 1 ns bound, +874.7 ps). Cause, found by repeating sign-off's path search on its own database and parasitics: a search ``-from`` a clock with ``-through`` pins finds no path in this timer, with or without the exceptions applied (``-from clk -through u_*_sync/meta*/D`` 0 paths, ``-through`` the same pins ``-to cfg_clk`` 4, ``-from clk -to`` those pins 4, ``-from`` the holding registers' clock pins ``-to cfg_clk`` 31). The twelve exceptions now name the synchronizers' first-stage data pins as endpoints and the holding registers' clock pins as start points (the same paths, so the layout is unchanged), and the constraints stop if one of those patterns matches no pin (``tests/cases/sdc_guard/run.tcl``). ``signoff run --only exceptions --out build/signoff/dcv-exc`` on the second run: the paths item passes (18 exceptions, 1,804 excepted endpoints, where the unmatched search had counted 8).
 
 A second run of the failed checks on the same layout with the final hook's supplies connected (``signoff run --only structure,crossings,grid,ir,clocks,exceptions,parasitics,power -j 6 --out build/signoff/dcv-fix``): structure, crossings, grid, parasitics and power pass, and ir passes with 1.86% on VDD (13.1 mV at ``u_wgt_fanout/wire24774``) and 1.75% on VSS against 2.5%; clocks and exceptions fail as above.
 
