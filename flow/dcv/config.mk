@@ -125,6 +125,10 @@ export PRE_DETAIL_ROUTE_TCL = $(DCV_HOME)/flow/scripts/fill.tcl
 # from scan_in[5] and flat timing -27.3 ps. The ECO repairs these sixteen
 # paths against a budget this much tighter (ps).
 export DCV_ECO_SCAN_MARGIN = 40
+# Hold is repaired in the ECO only where it is missed (margin in ps): the flow's
+# margin on the whole routed database would buffer endpoints that meet hold, and
+# each buffer reroutes its nets.
+export DCV_ECO_HOLD_MARGIN = 0
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DCV_SCRIPTS)/final_hook.tcl

@@ -57,7 +57,7 @@ remove_fillers
 set before [eco_state]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(DCV_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 
 # Only new and resized cells move in the legalization.
 set changed {}
