@@ -72,6 +72,16 @@ for {set round 0} {$round < 40} {incr round} {
 }
 utl::info FLW 942 [format "Spine delay: %d buffers, spine registers at %.1f ps against %.1f ps for tile registers (tile pins %.1f ps)" \
   $inserted $spine $target [expr {$target - $::env(DCV_TILE_INSERTION)}]]
+# CLOCK SLEW
+# Leaf nets that run along the spine leave their far register clock pins above
+# sign-off's slew limit (flow/dcv/clock_slew.tcl): each such net gets a buffer at
+# the centre of its slow sinks. The placement estimate read 96 ps where the
+# routed third run had 120 ps at SS, so the bound here is DCV_CTS_CLOCK_SLEW.
+source $::env(DCV_SCRIPTS)/clock_slew.tcl
+clock_slew_repair $::env(DCV_CTS_CLOCK_SLEW) BUFx12f_ASAP7_75t_SL
+estimate_parasitics -placement
+clock_slew_worst
+
 detailed_placement
 # Supplies first: global_connect passes over a cell that is already dont_touch,
 # which left 193 of these buffers without VDD and VSS on the routed top.

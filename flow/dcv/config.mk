@@ -104,6 +104,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
   -sink_clustering_max_diameter 30 \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
   -macro_clustering_size 2 -macro_clustering_max_diameter 20
+# Register clock pins above this slew at SS on placement estimates (ps) get a
+# buffer of their own after the tree (flow/dcv/clock_slew.tcl). On the third
+# run the estimate was 96 ps where routing gave 120 ps at SS and 117 ps at TT,
+# against sign-off's 60 ps at TT; after such buffers the estimate was at most
+# 49 ps on a trial of that tree.
+export DCV_CTS_CLOCK_SLEW = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCV_SCRIPTS)/clock_tree.tcl
 export DCV_SDC = $(SDC_FILE)
@@ -125,10 +131,16 @@ export PRE_DETAIL_ROUTE_TCL = $(DCV_HOME)/flow/scripts/fill.tcl
 # from scan_in[5] and flat timing -27.3 ps. The ECO repairs these sixteen
 # paths against a budget this much tighter (ps).
 export DCV_ECO_SCAN_MARGIN = 40
-# Hold is repaired in the ECO only where it is missed (margin in ps): the flow's
+# Hold is repaired in the ECO with a small margin (ps), not the flow's: that
 # margin on the whole routed database would buffer endpoints that meet hold, and
-# each buffer reroutes its nets.
-export DCV_ECO_HOLD_MARGIN = 0
+# each buffer reroutes its nets. On the routed third run sign-off found 17 hold
+# misses at FF down to -3.4 ps, and the flow's view of the same paths was within
+# about 2 ps of it; 3 ps covers that difference.
+export DCV_ECO_HOLD_MARGIN = 3
+# Register clock pins above this slew at SS (ps) get a buffer of their own in
+# the ECO (flow/dcv/clock_slew.tcl): sign-off's limit is 60 ps at TT, and SS
+# reads 4 to 8% above TT on these wire-dominated nets.
+export DCV_ECO_CLOCK_SLEW = 55
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DCV_SCRIPTS)/final_hook.tcl

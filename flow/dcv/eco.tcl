@@ -5,8 +5,10 @@
 # timing (make flat-timing) then misses setup from scan_in[N] to tile N's first
 # scan flop while the top's own view is at its margin. This stage tightens
 # those sixteen input budgets by DCV_ECO_SCAN_MARGIN for the repair only,
-# repairs setup and hold on the routed database with extracted parasitics, and
-# reroutes the nets whose pins were added, resized or moved.
+# gives the register clock pins above the clock slew bound a buffer of their
+# own (flow/dcv/clock_slew.tcl), repairs setup and hold on the routed database
+# with extracted parasitics, and reroutes the nets whose pins were added,
+# resized or moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -30,6 +32,7 @@ proc eco_parasitics { spef } {
   read_spef $spef
 }
 eco_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+source $::env(DCV_SCRIPTS)/clock_slew.tcl
 
 # STATE BEFORE THE REPAIR
 proc eco_state {} {
@@ -43,6 +46,7 @@ proc eco_state {} {
 proc eco_report {} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  clock_slew_worst
   foreach port $::scan_inputs {
     report_checks -path_delay max -from $port -format end -digits 1
   }
@@ -56,6 +60,7 @@ eco_report
 remove_fillers
 set before [eco_state]
 global_route -start_incremental
+clock_slew_repair $::env(DCV_ECO_CLOCK_SLEW) BUFx12f_ASAP7_75t_SL
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(DCV_ECO_HOLD_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
 
@@ -105,7 +110,13 @@ dict for {name net} $nets {
   }
 }
 puts "ECO: [llength $changed] cells new or resized, [dict size $nets] nets rerouted"
-global_route -end_incremental
+# The detailed wires already fill some global-route tiles beyond the capacity
+# that the global router plans with (its layer adjustment), so the incremental
+# route reports congestion where the detailed router has found room; it stopped
+# the first full ECO run with GRT-0116. The route goes on, the congestion is
+# written to a report, and the detailed router's violation count judges it.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 # FILL, DETAILED ROUTE AND SUPPLIES
 # Fill goes in ahead of the router, as in the flow (flow/scripts/fill.tcl).
