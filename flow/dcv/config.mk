@@ -129,8 +129,9 @@ export PRE_DETAIL_ROUTE_TCL = $(DCV_HOME)/flow/scripts/fill.tcl
 # timing finds behind them (the tile's hold buffers take the slow edge of the
 # net from the south edge): at global route the top's own view had -2.4 ps
 # from scan_in[5] and flat timing -27.3 ps. The ECO repairs these sixteen
-# paths against a budget this much tighter (ps).
-export DCV_ECO_SCAN_MARGIN = 40
+# paths against a budget this much tighter than sign-off's 400 ps, the same as
+# the flow's (ps).
+export DCV_ECO_SCAN_MARGIN = 60
 # Hold is repaired in the ECO with a small margin (ps), not the flow's: that
 # margin on the whole routed database would buffer endpoints that meet hold, and
 # each buffer reroutes its nets. On the routed third run sign-off found 17 hold
