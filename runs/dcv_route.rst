@@ -73,12 +73,51 @@ Causes and what was done:
 
 A second run of the failed checks on the same layout with the final hook's supplies connected (``signoff run --only structure,crossings,grid,ir,clocks,exceptions,parasitics,power -j 6 --out build/signoff/dcv-fix``): structure, crossings, grid, parasitics and power pass, and ir passes with 1.86% on VDD (13.1 mV at ``u_wgt_fanout/wire24774``) and 1.75% on VSS against 2.5%; clocks and exceptions fail as above.
 
-Third run (variant v2, not yet signed off)
-------------------------------------------
+Third run (variant v2)
+----------------------
 
 Variant ``v2`` from the second run's floorplan, with the flow of commit e4fb906 and later: the placed scan enable tree (``flow/dcv/scan_enable_tree.tcl``: after global placement the placer's 154 buffers on the net are taken out and the 6,298 loads binned into 245 BUFx4f, 25 BUFx12f and 6 BUFx12f), ``scan_en`` timed in the flow's SDC against 3 ns, supplies connected ahead of ``dont_touch``, the tree builder's leaf clusters within 30 um, and nets named like an instance renamed ahead of the final report (the tree's nets had their buffers' names, and a SPEF reader took their inner nodes for pins).
 
 - Clock tree at SS, placement estimates: spine groups 297.1 to 499.7 ps before the balance (1,016 buffers), spine registers 480.8 to 520.0 ps (mean 500.5), SRAM pins 495.5 to 509.2 ps, tile pins 320.0 to 322.8 ps. Hold repair: 10,860 buffers at the tree, 260 at global route.
 - Global route: no overflow, 15.5%, 878,338 um; worst setup slack +2.9 ps with the flow's constraints, the scan enable bound included.
 - Flat checks at global route (global-route parasitics for the top, the routed tile's own): insertion 493.7 ps, skew 57.6 ps; ``shift`` at SS passes; ``func`` at SS -5.6 ps at one endpoint, ``scan_in[4]`` into tile 4.
-- Detailed route on 8 threads: 8,084 violations after the first pass (45 minutes); stopped during the second pass, 1 h 36 min in, to land the records, so no routed database of this run exists. The next run starts from its saved global-route database.
+- Detailed route on 8 threads, from the saved global-route database (``make dcv-route DCV_VARIANT=v2``): 8,084, 897, 496, 18 and 0 violations after the five passes, 1 h 58 min. A first attempt had been stopped in its second pass to land the records.
+- Final report with the flow's constraints: setup -18.8 ps at SS, one endpoint, ``scan_in[4]`` into tile 4; hold -5.4 ps at FF.
+
+Sign-off of the third run (``signoff run signoff/dcv.toml -D variant=v2 --record -j 8 --out build/signoff/dcv-v2``, 70 minutes for drc alone): SIGNOFF FAIL, 27 checks passed; slack failed, clocks open on its pending row, record failed only on its pending row, which that run made obsolete by writing the top's figures (kept in ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   PASS  lock placement size design structure parasitics electrical equiv corners
+         grid crossings coverage bench power macros constrained exceptions sdc
+         gatesim ir routing lvs rtl mutants drc levels goals
+   FAIL  slack     setup/func/SS -19.4 ps, scan_in[4] to g_tile[4].u_tile/scan_in[0], 1 of 18,861 endpoints
+                   hold/func/FF and hold/shift/FF -3.4 ps, u_act_fanout/centre_act[108] to
+                   g_row[4].row_act[130]/SI, 17 of 18,857 endpoints
+   OPEN  clocks    slew at TT 117.1 ps (at most 60), u_result_path/stage_address[31]/CLK; 34 of 6,186 pins
+   FAIL  record    the pending row dcv:record is obsolete (20 figures written)
+
+Figures (``build/signoff/dcv-v2/report.json``): setup +110.5 ps at TT in ``func``, +128.2 ps at SS in ``shift``; hold +11.5 ps at SS; clock arrival at the top's registers 454.8 ps at SS; 254.6 mW on the workload at TT, of which 223.3 mW the tiles and macros; IR 1.86% (13.0 mV); 35,831 placed cells of the top's own; 809,761 um of wire; drc 0 violations on 310 of 1,548 windows; mutants 86.7% (all) and 90% (control). ``exceptions`` passes with the rewritten crossing exceptions (18, 1,804 excepted endpoints).
+
+Causes, read from the reports:
+
+- setup: the net from ``scan_in[4]`` at the south edge runs through ``wire7580`` (BUFx16f) and two BUFx3 (``place12272``, ``place12271``) to tile 4's pin; routed, their inputs see 92 to 166 ps of slew and the wires add 124 ps, where global route had estimated the path at +2.9 ps.
+- hold: scan paths from ``u_act_fanout/centre_act`` to row 4's ``row_act`` registers, which had 15 ps of margin in the flow's view at global route.
+- clocks: the sinks that miss are all on eleven leaf nets of three gated clocks: the result path's line clock (``clknet_4_3_0_u_result_path/line_clk``, a BUFx8 driving 9 registers over 78 um of the spine, and three more like it), the coarse loader's write clock (two nets) and row clocks of the activation fan-out. The tree builder's 30 um clustering applies to its leaf clusters, not to these upper levels that drive registers directly. Placement estimates already show them (96 ps at SS against 120 ps routed).
+
+Own checks on the third run (``make own-checks DCV_VARIANT=v2``): flops behind clock gates 97.78%, SLVT 26.79%, flat clock insertion 481.0 ps and skew 62.4 ps (pass); flat timing ``func`` at SS -58.1 ps at 3 endpoints (``scan_in[4]``, ``[0]`` and ``[7]`` into the tiles, against -19.4, +47.5 and +54.9 ps in the top's own view), hold at FF -3.4 ps at 17 endpoints in both modes, ``shift`` at SS +128.2 ps (pass); power ratios idle 7.5%, half-masked 36.0%, the top's share 15.1% (pass); channels pass and tile utilization 63.6% (fails, as before); scan shift simulation of the tile chains and of chains 16 to 19 on the final top pass.
+
+ECO attempts on the third run (variant ``v2eco``, ``make dcv-eco``):
+
+- The stage repaired ``scan_in[4]`` with nine resizes (+1.4 ps against a budget 40 ps tighter) and hold with six buffers, then stopped at its incremental global route with congestion (GRT-0116).
+- With the route told to go on (``-allow_congestion``), hold repaired to 3 ps of margin (97 buffers) and the clock slew buffers of ``flow/dcv/clock_slew.tcl`` (eight, for 48 pins above 55 ps at SS), the detailed router reported 34,758 violations at 20% of its first pass and 513,496 at 30%; the run was stopped as not converging. The stage is kept, and unproven: it has not written a routed database that passes.
+
+Fourth run (variant v3, in progress)
+------------------------------------
+
+Variant ``v3`` from the third run's placed database (``3_place.odb``) with the flow of commit d6c74ee: after the spine's balance, each leaf net with register clock pins above 45 ps of slew at SS on placement estimates gets a BUFx12f at the centre of those pins (``flow/dcv/clock_slew.tcl``, called from ``flow/dcv/clock_tree.tcl``), and the flow times ``scan_in[0..15]`` against 460 ps rather than sign-off's 400 (``flow/sdc/dcv.flow.sdc``).
+
+- Clock tree: 72 register clock pins on 11 nets above 45 ps, worst 96.2 ps; after the eleven buffers, worst 43.7 ps (estimate). Spine registers 480.8 to 535.0 ps (mean 500.7), tile pins 320.0 to 322.8 ps, SRAM pins 495.5 to 509.2 ps.
+- Hold repair: 10,853 buffers at the tree, 272 at global route.
+- Global route: no overflow, 15.7%, 889,558 um; worst setup slack +1.4 ps with the flow's constraints (``scan_in[0..15]`` at 460 ps).
+- Detailed route started at 16:36 on 8 threads (``make dcv-cts dcv-grt dcv-route dcv-final DCV_VARIANT=v3``); not finished when these records were written.

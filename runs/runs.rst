@@ -108,11 +108,21 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - dcv_route.rst
    * - top (v2)
      - e4fb906 and later
-     - detailed route (stopped in the second pass)
-     - +2.9 (flow constraints, global route); flat -5.6 at scan_in[4]
+     - GDS, sign-off (SIGNOFF FAIL: slack; clocks open)
+     - -19.4 (sign-off, SS, scan_in[4] into tile 4); flat -58.1
+     - -19.4 (sign-off)
+     - -3.4 (sign-off, FF, 17 endpoints)
      - 0
-     - repaired, 11,120 hold buffers
+     - 0 (router), drc check PASS on 310 of 1,548 windows
+     - 35,831 top cells placed
+     - dcv_route.rst
+   * - top (v3)
+     - d6c74ee
+     - detailed route (running)
+     - +1.4 (flow constraints, global route)
      - 0
-     - see dcv_route.rst
+     - repaired, 11,125 hold buffers
+     - 0
+     - not yet
      - not yet
      - dcv_route.rst

@@ -1,4 +1,24 @@
 name,figure,value
+dcv,bench_idle_from_ns,971
+dcv,bench_idle_to_ns,10896
+dcv,bench_mask_from_ns,7774
+dcv,bench_mask_to_ns,10074
+dcv,bench_sustained_cycles,28199
+dcv,bench_workload_from_ns,2772
+dcv,bench_workload_to_ns,30942
+dcv,cell_area_um2,4735.72
+dcv,core_area_um2,148764
+dcv,die_area_um2,152128
+dcv,excepted_endpoints,1804
+dcv,exceptions,18
+dcv,hold_slack_ns,-0.003431
+dcv,max_delays_ns,1
+dcv,period_ns,1
+dcv,power_mw,254.572
+dcv,setup_slack_ns,-0.019357
+dcv,synth_cells,17859
+dcv,timed_endpoints,37962
+dcv,wire_length_um,809761
 dcv_tile,bench_idle_from_ns,971
 dcv_tile,bench_idle_to_ns,10896
 dcv_tile,bench_mask_from_ns,7774
