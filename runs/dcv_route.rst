@@ -84,6 +84,11 @@ Variant ``v2`` from the second run's floorplan, with the flow of commit e4fb906 
 - Detailed route on 8 threads, from the saved global-route database (``make dcv-route DCV_VARIANT=v2``): 8,084, 897, 496, 18 and 0 violations after the five passes, 1 h 58 min. A first attempt had been stopped in its second pass to land the records.
 - Final report with the flow's constraints: setup -18.8 ps at SS, one endpoint, ``scan_in[4]`` into tile 4; hold -5.4 ps at FF.
 
+.. image:: dcv_route_v2.png
+
+The third run's final GDS drawn by ``make dcv-final DCV_VARIANT=v2`` (``scripts/layout_image.py``, M1 to M5).
+
+
 Sign-off of the third run (``signoff run signoff/dcv.toml -D variant=v2 --record -j 8 --out build/signoff/dcv-v2``, 70 minutes for drc alone): SIGNOFF FAIL, 27 checks passed; slack failed, clocks open on its pending row, record failed only on its pending row, which that run made obsolete by writing the top's figures (kept in ``runs/signoff.csv``).
 
 .. code-block:: text

@@ -4,9 +4,9 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its second run is routed without violations and has a GDS, and its full sign-off passed 23 checks and failed 7 (`runs/dcv_route.rst`); the fixes of five of them are in the flow and in `signoff/dcv.toml`, and a third run with them has reached detailed route and is not yet signed off. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run (variant `v2`) is routed without violations and has a GDS, and its full sign-off passed 27 checks, failed `slack` (-19.4 ps setup at SS from `scan_in[4]`, -3.4 ps hold at FF at 17 endpoints) and left `clocks` open (34 register clock pins over 60 ps of slew at TT) (`runs/dcv_route.rst`); a fourth run with fixes for all three is in detailed route. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
-![Routed top, drawn from its GDS](runs/dcv_route.png)
+![Routed top (third run), drawn from its GDS](runs/dcv_route_v2.png)
 
 ## Targets
 
@@ -19,27 +19,27 @@ Figures from the runs named in `runs/runs.rst`.
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `runs/function.rst` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +61.4 ps setup at SS, +18.2 ps hold at FF, routed, extracted | `runs/tile_route.rst` (SIGNOFF PASS) |
-| clock, top | 1.0 ns at SS | +11.1 ps setup at SS, +2.2 ps hold at FF, routed, extracted, tiles by their Liberty views (sign-off, second run); flat -7.7 ps from `scan_in[5]` into tile 5 (open) | `runs/dcv_route.rst` |
+| clock, top | 1.0 ns at SS | -19.4 ps setup at SS from `scan_in[4]`, -3.4 ps hold at FF at 17 endpoints, routed, extracted, tiles by their Liberty views (sign-off, third run; open); flat -58.1 ps at 3 `scan_in` endpoints (open) | `runs/dcv_route.rst` |
 | cells a tile | about 26,000 | 25,765 synthesized, 29,078 routed without fill | `runs/tile_route.rst` |
 | tile utilization | 58% | 57.9% at the floorplan, 63.6% on the final database (open) | `make check-channels` |
-| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the second run, final tile) | `make check-gating` |
-| SLVT share | at most 35% of cells | 26.80% of 501,402 cells, flat (final top of the second run, final tile) | `make check-vt` |
-| clock insertion, flat | at most 600 ps at SS | 409.5 to 478.9 ps, routed top of the second run | `make flat-clock` |
-| clock skew, flat | under 100 ps | 69.4 ps over 38,346 sinks, routed top of the second run | `make flat-clock` |
-| idle power | at most 15% of full load | 7.5% on the routed top of the second run and the routed tile | `make power-ratios` |
-| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.3% | `make power-ratios` |
-| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 1.86% on VDD, 1.75% on VSS (sign-off `ir`, second run with its supplies connected) | sign-off `ir` |
+| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the third run, final tile) | `make check-gating` |
+| SLVT share | at most 35% of cells | 26.79%, flat (final top of the third run, final tile) | `make check-vt` |
+| clock insertion, flat | at most 600 ps at SS | 481.0 ps at most, routed top of the third run | `make flat-clock` |
+| clock skew, flat | under 100 ps | 62.4 ps, routed top of the third run | `make flat-clock` |
+| idle power | at most 15% of full load | 7.5% on the routed top of the third run and the routed tile | `make power-ratios` |
+| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.1% | `make power-ratios` |
+| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 1.86% (13.0 mV) (sign-off `ir`, third run) | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 10.0 um between rows, 6.3 to 6.7 um between columns | `make check-channels` |
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation (second run, flow of commit ee4027c), its hand-off views in `build/handoff`, flat clock insertion and skew, the power ratios and the top's IR drop, the own checks of the targets that sign-off does not measure, and CI.
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation (third run, variant `v2`), its hand-off views in `build/handoff` (second run), flat clock insertion and skew, the power ratios and the top's IR drop, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, and CI. Sign-off's `exceptions` check passes since the crossing exceptions name pins at one end (it found no path under a clock start with `-through` pins).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's sign-off: on the second run `clocks` (37 register clock pins over 60 ps of slew at TT, `dcv:clocks:slew/*`), `exceptions` (12 of 18 exceptions found to match no path, cause not found, `dcv:exceptions:paths`) and `record` (no row until a passing run, `dcv:record`) fail; `structure`, `crossings`, `grid` and `ir` pass since on the same layout (`build/signoff/dcv-fix`);
-- flat timing on the routed top: `func` at SS -7.7 ps from `scan_in[5]` into tile 5, and `shift` at SS -1,971 ps from the chained scan enable net, which the third run replaces (`flat_timing`);
-- the third run (variant `v2` in `build/`, with the scan enable tree, the clock-slew and supply fixes) was stopped in detailed route and is not yet signed off; `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours), and `make dcv-eco` has not run to its end;
+- the top's sign-off on the third run: `slack` (setup -19.4 ps at SS from `scan_in[4]` into tile 4, `dcv:slack:setup/*/SS`; hold -3.4 ps at FF at 17 scan inputs of the activation fan-out, `dcv:slack:hold/*/FF`) and `clocks` (34 register clock pins at 61 to 117.1 ps of slew at TT, `dcv:clocks:slew/*`); the fourth run (variant `v3`: clock slew buffers after the tree, `scan_in` timed 60 ps tighter in the flow) is in detailed route and not yet signed off;
+- flat timing on the routed top: `func` at SS -58.1 ps at three `scan_in` endpoints, where the tile's timing model is optimistic behind its scan inputs, and hold at FF -3.4 ps at the same 17 endpoints as sign-off (`flat_timing`);
+- `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The ECO stage (`make dcv-eco`) did not converge in detailed route and is unproven;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
