@@ -31,7 +31,7 @@ all: build-tile build-dcv
 help:
 	@echo "tile stages:  tile-synth tile-floorplan tile-place tile-report"
 	@echo "tile checks:  ci-tile-place tile-check-floorplan check-logs check-tests"
-	@echo "top stages:   dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-final"
+	@echo "top stages:   dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final"
 	@echo "sign-off:     signoff (both levels from the RTL, the command and the own checks), handoff"
 	@echo "own checks:   check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan"
 	@echo "cleaning:     clean-tile"

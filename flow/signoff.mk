@@ -40,7 +40,7 @@ build-tile:
 	$(call run-stages,tile,tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views)
 
 build-dcv:
-	$(call run-stages,dcv-$(DCV_VARIANT),dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-final)
+	$(call run-stages,dcv-$(DCV_VARIANT),dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final)
 
 # Netlist, SDC, parasitics, GDS, abstract and one Liberty model a corner, each
 # written in a session of its own

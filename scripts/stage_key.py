@@ -36,7 +36,7 @@ KEYS = os.path.join(ROOT, "build", "flow", "keys")
 TILE_STAGES = ["tile-synth", "tile-floorplan", "tile-place", "tile-report",
                "tile-cts", "tile-route", "tile-final", "tile-views"]
 DCV_STAGES = ["dcv-synth", "dcv-floorplan", "dcv-place", "dcv-cts",
-              "dcv-grt", "dcv-route", "dcv-final"]
+              "dcv-grt", "dcv-route", "dcv-vt-eco", "dcv-final"]
 
 # Files each level's flow reads, as patterns from the repository's root. The
 # tile's recipes are in flow/dcv_tile/targets.mk, the top's in

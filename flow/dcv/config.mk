@@ -143,5 +143,12 @@ export DCV_ECO_HOLD_MARGIN = 3
 # reads 4 to 8% above TT on these wire-dominated nets.
 export DCV_ECO_CLOCK_SLEW = 55
 
+# THRESHOLD-FLAVOUR ECO (flow/dcv/vt_eco.tcl): margins in ps that the routed
+# top's paths are swapped to, setup at SS and hold at FF. Sign-off's slack was
+# within 0.6 ps of the flow's final report in setup and 2 ps above it in hold
+# on the third run.
+export DCV_VT_SETUP_MARGIN = 5
+export DCV_VT_HOLD_MARGIN = 3
+
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DCV_SCRIPTS)/final_hook.tcl

@@ -81,6 +81,16 @@ dcv-eco:
 	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(DCV_RESULTS)/5_4_eco.odb $(DCV_RESULTS)/5_route.odb
 
+# THRESHOLD-FLAVOUR ECO, from the routed and filled 5_3_fillcell.odb: mends the
+# last setup and hold misses by swapping cells between the kit's threshold
+# flavours, which leaves every wire in place (flow/dcv/vt_eco.tcl), and writes
+# 5_4_vt.odb, which then stands as 5_route.odb. It can run again.
+.PHONY: dcv-vt-eco
+dcv-vt-eco:
+	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-vt-eco
+	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt
+	cp $(DCV_RESULTS)/5_4_vt.odb $(DCV_RESULTS)/5_route.odb
+
 # FINAL DATABASE AND GDS, from 5_route.odb
 .PHONY: dcv-final
 dcv-final:

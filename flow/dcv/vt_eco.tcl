@@ -1,0 +1,147 @@
+# THRESHOLD-FLAVOUR ECO ON THE ROUTED TOP
+# The last setup and hold misses of the routed top are mended by swapping cells
+# between the kit's threshold flavours (_R, _L, _SL). A cell's flavours have the
+# same size, pins and obstructions and differ only in their implant layers
+# (LVTN against SLVTN and so on), so no wire moves and the routed database stays
+# clean; only the final stage and the GDS are made again.
+#  - Setup: each cell on a path that misses DCV_VT_SETUP_MARGIN at the slow
+#    corner, its launching register included, moves one flavour faster (R to L
+#    to SL), as long as its pins keep DCV_VT_HOLD_MARGIN of hold at the fast
+#    corner.
+#  - Hold: each cell on a path that misses DCV_VT_HOLD_MARGIN at the fast
+#    corner, its launching register included, moves one flavour slower (SL to L
+#    to R), as long as its pins keep DCV_VT_SETUP_MARGIN of setup at the slow
+#    corner.
+# Rounds repeat until nothing misses or no cell can move. Clock-network cells,
+# the tiles and the SRAMs are never swapped. The constraints are the flow's,
+# whose scan_in budgets are tighter than sign-off's.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(DCV_SDC)
+
+# Extracted parasitics, written and read back as the final report does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_vt_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_vt_before.spef
+
+set setup_margin $::env(DCV_VT_SETUP_MARGIN)
+set hold_margin $::env(DCV_VT_HOLD_MARGIN)
+set faster {R L L SL}
+set slower {SL L L R}
+
+proc vt_flavour { master_name } {
+  if { [regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> base flavour] } {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+# A cell is left where one of its outputs carries a clock (the tree's buffers,
+# the clock gates), and so are the tiles and the SRAMs. The launching register
+# is on the path through its clock pin and its output, and may move.
+proc vt_path_cells { path_end } {
+  set cells [dict create]
+  foreach pin [[$path_end path] pins] {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if { [dict exists $cells $name] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+      continue
+    }
+    set clocked 0
+    foreach other [get_pins -of_objects $inst] {
+      if { [sta::pin_direction $other] eq "output" && [sta::is_clock $other] } {
+        set clocked 1
+      }
+    }
+    if { !$clocked } {
+      dict set cells $name $inst
+    }
+  }
+  return [dict values $cells]
+}
+
+proc vt_pin_slack { inst side } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin [expr { $side eq "max" ? "slack_max" : "slack_min" }]]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# One round: every cell on the missing paths moves one step, unless the other
+# side's margin then fails at one of its pins, in which case it moves back.
+proc vt_round { side } {
+  global setup_margin hold_margin faster slower
+  set margin [expr { $side eq "max" ? $setup_margin : $hold_margin }]
+  set other [expr { $side eq "max" ? "min" : "max" }]
+  set other_margin [expr { $side eq "max" ? $hold_margin : $setup_margin }]
+  set map [expr { $side eq "max" ? $faster : $slower }]
+  # The paths are read in full first: a swap makes the timer drop them.
+  set ends [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+  set count [llength $ends]
+  set cells [dict create]
+  foreach path_end $ends {
+    foreach inst [vt_path_cells $path_end] {
+      dict set cells [get_full_name $inst] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $cells {
+    set master [get_property $inst ref_name]
+    set split [vt_flavour $master]
+    if { $split eq "" } {
+      continue
+    }
+    lassign $split base flavour
+    if { ![dict exists $map $flavour] } {
+      continue
+    }
+    set target ${base}[dict get $map $flavour]
+    if { [[ord::get_db] findMaster $target] eq "NULL" } {
+      continue
+    }
+    if { [catch { replace_cell $inst $target } message] } {
+      puts "VT ECO: $name stays $master ($message)"
+      continue
+    }
+    if { [vt_pin_slack $inst $other] < $other_margin } {
+      replace_cell $inst $master
+      continue
+    }
+    incr swapped
+  }
+  return [list $count $swapped]
+}
+
+proc vt_report { label } {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "VT ECO %s: worst setup %.1f ps, worst hold %.1f ps" $label \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}
+
+vt_report "before"
+set total 0
+for { set round 0 } { $round < 20 } { incr round } {
+  lassign [vt_round max] setup_ends setup_swaps
+  lassign [vt_round min] hold_ends hold_swaps
+  puts "VT ECO round $round: setup $setup_ends endpoints below margin, $setup_swaps cells faster;\
+    hold $hold_ends endpoints below margin, $hold_swaps cells slower"
+  incr total [expr { $setup_swaps + $hold_swaps }]
+  if { $setup_swaps + $hold_swaps == 0 } {
+    break
+  }
+}
+vt_report "after $total swaps"
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_vt.odb
