@@ -12,6 +12,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
+# Extracted parasitics, written and read back as the final report does:
+# extracted in place they left the slow corner at +175 ps of setup slack.
+proc eco_parasitics { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+eco_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# The constraints are read after the parasitics, as sign-off reads them: the
+# port budgets count from the register whose clock arrival is nearest the mean,
+# which the parasitics move.
 set ::clock_tree_built 1
 read_sdc $::env(DCV_SDC)
 set margin $::env(DCV_ECO_SCAN_MARGIN)
@@ -22,16 +35,6 @@ for {set tile 0} {$tile < 16} {incr tile} {
 }
 set_input_delay {*}$core -max [expr { 400 + $margin }] $scan_inputs
 puts "ECO budget: scan_in\[0\] to scan_in\[15\] at 400 + $margin ps against [lindex $core end]"
-
-# Extracted parasitics, written and read back as the final report does:
-# extracted in place they left the slow corner at +175 ps of setup slack.
-proc eco_parasitics { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}
-eco_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 source $::env(DCV_SCRIPTS)/clock_slew.tcl
 
 # STATE BEFORE THE REPAIR

@@ -17,14 +17,18 @@
 # whose scan_in budgets are tighter than sign-off's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
-set ::clock_tree_built 1
-read_sdc $::env(DCV_SDC)
 
-# Extracted parasitics, written and read back as the final report does
+# Extracted parasitics, written and read back as the final report does. The
+# constraints are read after them, as sign-off reads them: the port budgets
+# count from the clock's mean arrival at the registers, which the parasitics
+# move (read before them, a stream input's slack was 5 ps better than the
+# final report's).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_vt_before.spef
 read_spef $::env(RESULTS_DIR)/5_4_vt_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(DCV_SDC)
 
 set setup_margin $::env(DCV_VT_SETUP_MARGIN)
 set hold_margin $::env(DCV_VT_HOLD_MARGIN)
