@@ -20,7 +20,9 @@ proc eco_parasitics { spef } {
   write_spef $spef
   read_spef $spef
 }
-eco_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+# Parasitics from a session of their own (flow/dcv/extract.tcl): extraction in
+# place changes the wires of a database that is then written.
+read_spef $::env(RESULTS_DIR)/5_4_before.spef
 
 # The constraints are read after the parasitics, as sign-off reads them: the
 # port budgets count from the register whose clock arrival is nearest the mean,
@@ -132,8 +134,10 @@ if { ![design_is_routed] } {
   error "Design has unrouted nets after the ECO."
 }
 
-# STATE AFTER THE REPAIR, with the ECO budgets still applied
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# STATE AFTER THE REPAIR, with the ECO budgets still applied, once the
+# database is written
 eco_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -78,6 +78,7 @@ dcv-route:
 .PHONY: dcv-eco
 dcv-eco:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-route
+	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(DCV_RESULTS)/5_4_eco.odb $(DCV_RESULTS)/5_route.odb
 
@@ -88,6 +89,7 @@ dcv-eco:
 .PHONY: dcv-vt-eco
 dcv-vt-eco:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-vt-eco
+	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt
 	cp $(DCV_RESULTS)/5_4_vt.odb $(DCV_RESULTS)/5_route.odb
 
@@ -148,6 +150,15 @@ dcv-check-tests:
 	! $(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/check_taps.tcl \
 	  CHECK_ODB=$(DCV_WORK)/sparse_taps.odb RUN_LOG_NAME_STEM=test_check_taps
 	@echo "the tap check failed on its bad input"
+
+# The threshold-flavour ECO's wire check must stop on a database whose wires
+# changed (here extracted in place), with its own error and no other.
+.PHONY: vt-eco-fail
+vt-eco-fail:
+	! $(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/tests/cases/vt_eco/extract_in_place.tcl \
+	  RUN_LOG_NAME_STEM=test_extract_in_place > $(DCV_WORK)/test_extract_in_place.log 2>&1
+	grep -q 'ERROR FLW-0952' $(DCV_WORK)/test_extract_in_place.log
+	@echo "the ECO's wire check failed on a database extracted in place"
 
 # SUPPLY SOURCES FOR SIGN-OFF
 .PHONY: dcv-power-sources

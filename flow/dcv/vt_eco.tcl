@@ -18,15 +18,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-# Extracted parasitics, written and read back as the final report does. The
-# constraints are read after them, as sign-off reads them: the port budgets
-# count from the clock's mean arrival at the registers, which the parasitics
-# move (read before them, a stream input's slack was 5 ps better than the
-# final report's).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_vt_before.spef
-read_spef $::env(RESULTS_DIR)/5_4_vt_before.spef
+# The routing must come out as it went in: the count of wire entries over every net
+# is compared at the end.
+proc vt_wire_length {} {
+  set total 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      set total [expr { $total + [$wire length] }]
+    }
+  }
+  return $total
+}
+set wire_before [vt_wire_length]
+
+# Parasitics extracted in a session of their own (flow/dcv/extract.tcl), since
+# this one writes the database. The constraints are read after them, as
+# sign-off reads them: the port budgets count from the register whose clock
+# arrival is nearest the mean, which the parasitics move (read before them, a
+# stream input's slack was 5 ps better than the final report's).
+read_spef $::env(RESULTS_DIR)/5_4_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(DCV_SDC)
 
@@ -148,4 +159,9 @@ vt_report "after $total swaps"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
+set wire_after [vt_wire_length]
+if { $wire_after != $wire_before } {
+  utl::error FLW 952 "VT ECO: the nets' wires changed from $wire_before to $wire_after entries."
+}
+puts "VT ECO: wires unchanged, $wire_after entries"
 orfs_write_db $::env(RESULTS_DIR)/5_4_vt.odb
