@@ -115,7 +115,15 @@ Own checks on the third run (``make own-checks DCV_VARIANT=v2``): flops behind c
 ECO attempts on the third run (variant ``v2eco``, ``make dcv-eco``):
 
 - The stage repaired ``scan_in[4]`` with nine resizes (+1.4 ps against a budget 40 ps tighter) and hold with six buffers, then stopped at its incremental global route with congestion (GRT-0116).
-- With the route told to go on (``-allow_congestion``), hold repaired to 3 ps of margin (97 buffers) and the clock slew buffers of ``flow/dcv/clock_slew.tcl`` (eight, for 48 pins above 55 ps at SS), the detailed router reported 34,758 violations at 20% of its first pass and 513,496 at 30%; the run was stopped as not converging. The stage is kept, and unproven: it has not written a routed database that passes.
+- With the route told to go on (``-allow_congestion``), hold repaired to 3 ps of margin (97 buffers) and the clock slew buffers of ``flow/dcv/clock_slew.tcl`` (eight, for 48 pins above 55 ps at SS), the detailed router reported 34,758 violations at 20% of its first pass and 513,496 at 30%; the run was stopped as not converging. The stage is kept, and unproven: it has not written a routed database that passes. Cause, found later: the stage extracted parasitics in place before it edited and routed the database, and extraction rewrites a database's wires (on the third run's routed database, 3,328,724 wire entries became 1,508,235; ``make vt-eco-fail``). Extraction now runs in a session of its own (``flow/dcv/extract.tcl``), and the stage has not run again.
+
+Threshold-flavour ECO on the third run (variant v2vt)
+----------------------------------------------------
+
+``make dcv-vt-eco`` (``flow/dcv/vt_eco.tcl``) swaps the cells of the paths that miss between the kit's R, L and SL flavours, whose layouts differ only in their implant layers, so no wire moves: one step faster on paths below 5 ps of setup at SS, one step slower on paths below 3 ps of hold at FF, each swap undone if the other side's margin then fails at the cell. The constraints are the flow's (``scan_in`` at 460 ps, sign-off's 400).
+
+- First run: extraction in the same session rewrote the wires before the database was written; the final database had lost most of its routing, and sign-off found it (``routing``: 2,170 spacing violations; ``lvs``: two wires missing from the GDS), while ``slack`` passed on the damaged parasitics. Stopped; its figures stand for nothing.
+- Second run, with extraction in a session of its own and a check that the count of wire entries is unchanged (3,328,724 before and after): worst setup -79.5 to -36.8 ps against the flow's 460 ps budget (``scan_in[4]``, about +23 ps against sign-off's 400), worst hold at FF -5.4 to +1.1 ps, in 205 swaps over three rounds (25 faster, 184 slower). Five hold endpoints stay under the 3 ps margin with no cell left to slow.
 
 Fourth run (variant v3, in progress)
 ------------------------------------
