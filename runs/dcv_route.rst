@@ -123,7 +123,7 @@ Threshold-flavour ECO on the third run (variant v2vt)
 ``make dcv-vt-eco`` (``flow/dcv/vt_eco.tcl``) swaps the cells of the paths that miss between the kit's R, L and SL flavours, whose layouts differ only in their implant layers, so no wire moves: one step faster on paths below 5 ps of setup at SS, one step slower on paths below 3 ps of hold at FF, each swap undone if the other side's margin then fails at the cell. The constraints are the flow's (``scan_in`` at 460 ps, sign-off's 400).
 
 - First run: extraction in the same session rewrote the wires before the database was written; the final database had lost most of its routing, and sign-off found it (``routing``: 2,170 spacing violations; ``lvs``: two wires missing from the GDS), while ``slack`` passed on the damaged parasitics. Stopped; its figures stand for nothing.
-- Second run, with extraction in a session of its own and a check that the count of wire entries is unchanged (3,328,724 before and after): worst setup -79.5 to -36.8 ps against the flow's 460 ps budget (``scan_in[4]``, about +23 ps against sign-off's 400), worst hold at FF -5.4 to +1.1 ps, in 205 swaps over three rounds (25 faster, 184 slower). Five hold endpoints stay under the 3 ps margin with no cell left to slow.
+- Second run, with extraction in a session of its own and a check that the count of wire entries is unchanged (3,328,724 before and after): worst setup -79.5 to -36.8 ps against the flow's 460 ps budget (``scan_in[4]``, about +23 ps against sign-off's 400), worst hold at FF -5.4 to +1.1 ps, in 205 swaps over three rounds (21 faster, 184 slower). Five hold endpoints stay under the 3 ps margin with no cell left to slow.
 
 Fourth run (variant v3, in progress)
 ------------------------------------
