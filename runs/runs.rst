@@ -116,6 +116,16 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router), drc check PASS on 310 of 1,548 windows
      - 35,831 top cells placed
      - dcv_route.rst
+   * - top (v2vt)
+     - the third run's routed database with the threshold-flavour ECO (commit of ``flow/dcv/vt_eco.tcl`` with extraction apart)
+     - GDS, sign-off (slack PASS; clocks open; drc not finished when recorded)
+     - met at SS (sign-off); flat -14.1 at scan_in[4]
+     - 0 (sign-off)
+     - met at FF (sign-off)
+     - 0
+     - 0 (router); routing and lvs checks PASS
+     - 35,831 top cells placed
+     - dcv_route.rst
    * - top (v3)
      - d6c74ee
      - detailed route (running)

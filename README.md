@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run (variant `v2`) is routed without violations and has a GDS, and its full sign-off passed 27 checks, failed `slack` (-19.4 ps setup at SS from `scan_in[4]`, -3.4 ps hold at FF at 17 endpoints) and left `clocks` open (34 register clock pins over 60 ps of slew at TT) (`runs/dcv_route.rst`); a fourth run with fixes for all three is in detailed route. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run, routed without violations and mended by the threshold-flavour ECO (variant `v2vt`), passes `slack` in every mode and corner at sign-off, with `routing` and `lvs` clean; its `clocks` check stays open (34 register clock pins over 60 ps of slew at TT, `runs/dcv_route.rst`), and a fourth run that buffers those clock pins after the tree is in detailed route. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
 ![Routed top (third run), drawn from its GDS](runs/dcv_route_v2.png)
 
@@ -19,7 +19,7 @@ Figures from the runs named in `runs/runs.rst`.
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `runs/function.rst` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +61.4 ps setup at SS, +18.2 ps hold at FF, routed, extracted | `runs/tile_route.rst` (SIGNOFF PASS) |
-| clock, top | 1.0 ns at SS | -19.4 ps setup at SS from `scan_in[4]`, -3.4 ps hold at FF at 17 endpoints, routed, extracted, tiles by their Liberty views (sign-off, third run; open); flat -58.1 ps at 3 `scan_in` endpoints (open) | `runs/dcv_route.rst` |
+| clock, top | 1.0 ns at SS | setup and hold met in every mode and corner at sign-off, routed, extracted, tiles by their Liberty views (third run after its threshold-flavour ECO, `build/signoff/dcv-v2vt`); flat -14.1 ps at `scan_in[4]` into tile 4 (open) | `runs/dcv_route.rst` |
 | cells a tile | about 26,000 | 25,765 synthesized, 29,078 routed without fill | `runs/tile_route.rst` |
 | tile utilization | 58% | 57.9% at the floorplan, 63.6% on the final database (open) | `make check-channels` |
 | flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the third run, final tile) | `make check-gating` |
@@ -33,13 +33,14 @@ Figures from the runs named in `runs/runs.rst`.
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation (third run, variant `v2`), its hand-off views in `build/handoff` (second run), flat clock insertion and skew, the power ratios and the top's IR drop, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, and CI. Sign-off's `exceptions` check passes since the crossing exceptions name pins at one end (it found no path under a clock start with `-through` pins).
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation (third run, variant `v2`) and its timing closed at sign-off by a scripted threshold-flavour ECO that moves no wire (variant `v2vt`), its hand-off views in `build/handoff` (second run), flat clock insertion and skew, the power ratios and the top's IR drop, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, and CI. Sign-off's `exceptions` check passes since the crossing exceptions name pins at one end (it found no path under a clock start with `-through` pins).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's sign-off on the third run: `slack` (setup -19.4 ps at SS from `scan_in[4]` into tile 4, `dcv:slack:setup/*/SS`; hold -3.4 ps at FF at 17 scan inputs of the activation fan-out, `dcv:slack:hold/*/FF`) and `clocks` (34 register clock pins at 61 to 117.1 ps of slew at TT, `dcv:clocks:slew/*`); the fourth run (variant `v3`: clock slew buffers after the tree, `scan_in` timed 60 ps tighter in the flow) is in detailed route and not yet signed off;
-- flat timing on the routed top: `func` at SS -58.1 ps at three `scan_in` endpoints, where the tile's timing model is optimistic behind its scan inputs, and hold at FF -3.4 ps at the same 17 endpoints as sign-off (`flat_timing`);
-- `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The ECO stage (`make dcv-eco`) did not converge in detailed route and is unproven;
+- the top's sign-off: `clocks` (34 register clock pins at 61 to 117.1 ps of slew at TT, `dcv:clocks:slew/*`) on the third run; the fourth run (variant `v3`: clock slew buffers after the tree, `scan_in` timed 60 ps tighter in the flow) is in detailed route, then needs `make dcv-vt-eco dcv-final DCV_VARIANT=v3` and its sign-off;
+- flat timing on the routed top: `func` at SS -14.1 ps at `scan_in[4]` into tile 4, where the tile's timing model is optimistic behind its scan inputs (`flat_timing`);
+- the hand-off views in `build/handoff` are still those of the second run;
+- `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
