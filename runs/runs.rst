@@ -117,7 +117,7 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 35,831 top cells placed
      - dcv_route.rst
    * - top (v2vt)
-     - the third run's routed database with the threshold-flavour ECO (commit of ``flow/dcv/vt_eco.tcl`` with extraction apart)
+     - f0470d7 (the third run's routed database and the threshold-flavour ECO)
      - GDS, sign-off (slack PASS; clocks open; drc not finished when recorded)
      - met at SS (sign-off); flat -14.1 at scan_in[4]
      - 0 (sign-off)
