@@ -89,8 +89,19 @@ set_output_delay {*}$config -min 0 [get_ports {scan_out[19]}]
 # Each exception names pins at one end and a clock at the other. A clock start
 # with -through pins is applied by the timer, but the sign-off path search finds
 # no path under it and reports the exception as matching none (runs/dcv_route.rst).
-# An empty pin list would widen an exception to a whole clock, so it stops here.
-foreach pattern {*_sync/meta*/D *hold_we*/CLK *hold_addr*/CLK *hold_wdata*/CLK *read_hold*/CLK} {
+# The synchronizers' first stages are found by full name, which a flat and a
+# hierarchical netlist share. An empty pin list would widen an exception to a
+# whole clock, so it stops here.
+set sync_first {}
+foreach pin [get_pins -quiet -hierarchical *meta*/D] {
+  if {[string match *_sync/meta* [get_full_name $pin]]} {
+    lappend sync_first $pin
+  }
+}
+if {[llength $sync_first] == 0} {
+  error "crossing exceptions: no pin matches *_sync/meta*/D"
+}
+foreach pattern {*hold_we*/CLK *hold_addr*/CLK *hold_wdata*/CLK *read_hold*/CLK} {
   if {[llength [get_pins -quiet -hierarchical $pattern]] == 0} {
     error "crossing exceptions: no pin matches $pattern"
   }
@@ -99,16 +110,16 @@ foreach pattern {*_sync/meta*/D *hold_we*/CLK *hold_addr*/CLK *hold_wdata*/CLK *
 # synchronizer. The path to its first stage is bounded to 1000 ps, one functional
 # clk period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] \
-  -to [get_pins -hierarchical *_sync/meta*/D]
+  -to $sync_first
 # The clocks are asynchronous, so the synchronizer inputs have no hold check.
 set_false_path -hold -from [get_clocks cfg_clk] \
-  -to [get_pins -hierarchical *_sync/meta*/D]
+  -to $sync_first
 # The same bound for the flags that cross from clk to cfg_clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] \
-  -to [get_pins -hierarchical *_sync/meta*/D]
+  -to $sync_first
 # No hold check on those synchronizer inputs either.
 set_false_path -hold -from [get_clocks clk] \
-  -to [get_pins -hierarchical *_sync/meta*/D]
+  -to $sync_first
 
 # The cfg_clk holding registers for write direction, address and data load only
 # when a request is accepted, and clk logic reads them only after the request has

@@ -11,6 +11,7 @@ foreach mode {func shift} {
     set reader [interp create]
     $reader eval [list proc unknown {args} {return {}}]
     $reader eval [list proc get_pins {args} [list return $pins]]
+    $reader eval [list proc get_full_name {pin} {return u_regs/u_core/u_request_sync/meta/D}]
     $reader eval [list proc source {args} {return {}}]
     set handle [open $file]
     set text [read $handle]
