@@ -118,10 +118,10 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - dcv_route.rst
    * - top (v2vt)
      - f0470d7 (the third run's routed database and the threshold-flavour ECO)
-     - GDS, sign-off (slack PASS; clocks open; drc not finished when recorded)
-     - met at SS (sign-off); flat -14.1 at scan_in[4]
+     - GDS, sign-off (SIGNOFF OPEN: 28 pass, clocks open)
+     - +6.0 (sign-off, all corners); flat -14.1 at scan_in[4]
      - 0 (sign-off)
-     - met at FF (sign-off)
+     - +2.5 (sign-off, all corners)
      - 0
      - 0 (router); routing and lvs checks PASS
      - 35,831 top cells placed

@@ -11,11 +11,11 @@ dcv,core_area_um2,148764
 dcv,die_area_um2,152128
 dcv,excepted_endpoints,1804
 dcv,exceptions,18
-dcv,hold_slack_ns,-0.003431
+dcv,hold_slack_ns,0.002456
 dcv,max_delays_ns,1
 dcv,period_ns,1
-dcv,power_mw,254.572
-dcv,setup_slack_ns,-0.019357
+dcv,power_mw,254.554
+dcv,setup_slack_ns,0.00604
 dcv,synth_cells,17859
 dcv,timed_endpoints,37962
 dcv,wire_length_um,809761

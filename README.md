@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run, routed without violations and mended by the threshold-flavour ECO (variant `v2vt`), passes `slack` in every mode and corner at sign-off, with `routing` and `lvs` clean; its `clocks` check stays open (34 register clock pins over 60 ps of slew at TT, `runs/dcv_route.rst`), and a fourth run that buffers those clock pins after the tree is in detailed route. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run, routed without violations and mended by the threshold-flavour ECO (variant `v2vt`), has a full sign-off of SIGNOFF OPEN: 28 checks pass, among them `slack` (+6.0 ps setup, +2.5 ps hold over every mode and corner), `drc`, `routing` and `lvs`, and `clocks` stays open (34 register clock pins over 60 ps of slew at TT, `runs/dcv_route.rst`), and a fourth run that buffers those clock pins after the tree is in detailed route. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
 ![Routed top (third run), drawn from its GDS](runs/dcv_route_v2.png)
 
