@@ -125,7 +125,7 @@ Threshold-flavour ECO on the third run (variant v2vt)
 - First run: extraction in the same session rewrote the wires before the database was written; the final database had lost most of its routing, and sign-off found it (``routing``: 2,170 spacing violations; ``lvs``: two wires missing from the GDS), while ``slack`` passed on the damaged parasitics. Stopped; its figures stand for nothing.
 - Second run, with extraction in a session of its own and a check that the count of wire entries is unchanged (3,328,724 before and after): worst setup -79.5 to -36.8 ps against the flow's 460 ps budget (``scan_in[4]``, about +23 ps against sign-off's 400), worst hold at FF -5.4 to +1.1 ps, in 205 swaps over three rounds (21 faster, 184 slower). Five hold endpoints stay under the 3 ps margin with no cell left to slow.
 
-Sign-off of the threshold-flavour ECO's database (``make dcv-final DCV_VARIANT=v2vt``, then ``signoff run signoff/dcv.toml -D variant=v2vt --record -j 8 --out build/signoff/dcv-v2vt``): ``slack`` passes all 36 items (setup and hold, both modes, SS, TT and FF), and ``routing``, ``lvs``, ``grid``, ``ir``, ``crossings``, ``exceptions``, ``equiv``, ``rtl``, ``gatesim`` and ``mutants`` pass with the rest; ``clocks`` stays open on its pending row (34 pins, 117.1 ps at TT: the ECO does not touch the tree). Verdict: SIGNOFF OPEN, 28 checks passed (``drc`` 0 violations on 310 of 1,548 windows, ``levels`` and ``goals`` too), ``clocks`` open; setup slack +6.0 ps and hold slack +2.5 ps over all modes and corners, 254.6 mW at TT; its figures are in ``runs/signoff.csv``. The flow's final report: worst setup +5.8 ps at SS, worst hold +1.1 ps at FF.
+Sign-off of the threshold-flavour ECO's database (``make dcv-final DCV_VARIANT=v2vt``, then ``signoff run signoff/dcv.toml -D variant=v2vt --record -j 8 --out build/signoff/dcv-v2vt``): ``slack`` passes all 36 items (setup and hold, both modes, SS, TT and FF), and ``routing``, ``lvs``, ``grid``, ``ir``, ``crossings``, ``exceptions``, ``equiv``, ``rtl``, ``gatesim`` and ``mutants`` pass with the rest; ``clocks`` stays open on its pending row (34 pins, 117.1 ps at TT: the ECO does not touch the tree). Verdict: SIGNOFF OPEN, 28 checks passed (``drc`` 0 violations on 310 of 1,548 windows, ``levels`` and ``goals`` too), ``clocks`` open; setup slack +6.0 ps and hold slack +2.5 ps over all modes and corners, 254.6 mW at TT; its figures are in ``runs/signoff.csv``. The flow's final report: worst setup +5.8 ps at SS, worst hold +1.1 ps at FF. That run read the crossing exceptions as of commit f0470d7; with the first stages found by full name (commit a0cc264, for the hierarchical netlist of the early sign-off), ``signoff run --only exceptions --out build/signoff/dcv-v2vt-exc`` passes again (18 exceptions, 1,804 excepted endpoints).
 
 Own checks on v2vt (``make own-checks DCV_VARIANT=v2vt``): flops behind clock gates 97.78%, SLVT 26.80%, flat clock insertion 481.0 ps and skew 62.4 ps (pass); flat timing ``func`` at SS -14.1 ps at one endpoint (``scan_in[4]`` into tile 4), ``func`` at FF, ``shift`` at SS and at FF pass; power ratios idle 7.5%, half-masked 36.0%, the top's share 15.1% (pass); channels pass, tile utilization 63.6% (fails); scan shift simulation at both levels passes.
 
