@@ -129,12 +129,14 @@ Sign-off of the threshold-flavour ECO's database (``make dcv-final DCV_VARIANT=v
 
 Own checks on v2vt (``make own-checks DCV_VARIANT=v2vt``): flops behind clock gates 97.78%, SLVT 26.80%, flat clock insertion 481.0 ps and skew 62.4 ps (pass); flat timing ``func`` at SS -14.1 ps at one endpoint (``scan_in[4]`` into tile 4), ``func`` at FF, ``shift`` at SS and at FF pass; power ratios idle 7.5%, half-masked 36.0%, the top's share 15.1% (pass); channels pass, tile utilization 63.6% (fails); scan shift simulation at both levels passes.
 
-Fourth run (variant v3, in progress)
-------------------------------------
+Fourth run (variant v3)
+-----------------------
 
 Variant ``v3`` from the third run's placed database (``3_place.odb``) with the flow of commit d6c74ee: after the spine's balance, each leaf net with register clock pins above 45 ps of slew at SS on placement estimates gets a BUFx12f at the centre of those pins (``flow/dcv/clock_slew.tcl``, called from ``flow/dcv/clock_tree.tcl``), and the flow times ``scan_in[0..15]`` against 460 ps rather than sign-off's 400 (``flow/sdc/dcv.flow.sdc``).
 
 - Clock tree: 72 register clock pins on 11 nets above 45 ps, worst 96.2 ps; after the eleven buffers, worst 43.7 ps (estimate). Spine registers 480.8 to 535.0 ps (mean 500.7), tile pins 320.0 to 322.8 ps, SRAM pins 495.5 to 509.2 ps.
 - Hold repair: 10,853 buffers at the tree, 272 at global route.
 - Global route: no overflow, 15.7%, 889,558 um; worst setup slack +1.4 ps with the flow's constraints (``scan_in[0..15]`` at 460 ps).
-- Detailed route started at 16:36 on 8 threads (``make dcv-cts dcv-grt dcv-route dcv-final DCV_VARIANT=v3``); not finished when these records were written.
+- Detailed route: a first attempt from 16:36 was killed by the out-of-memory killer in its second pass, when a sign-off run and the own checks ran beside it. Second attempt (``make dcv-route dcv-final DCV_VARIANT=v3``): 8,242, 446, 6, 2, 2 and 0 violations; final report with the flow's constraints +14.8 ps at SS.
+- Threshold-flavour ECO (``make dcv-vt-eco DCV_VARIANT=v3``, then ``dcv-final``): nothing under the setup margin; 14 cells slower for 7 hold endpoints; worst setup +8.5 ps and hold +3.0 ps in the flow's view; wire entries unchanged (3,334,918).
+- Partial sign-off (``signoff run signoff/dcv.toml -D variant=v3 --only clocks,slack -j 8 --out build/signoff/dcv-v3-quick``): ``slack`` passes all 36 items (setup +9.2 ps, hold +4.9 ps); ``clocks`` passes every item, and fails only on its pending row, which that layout makes obsolete. The full sign-off of this run has not been made.

@@ -128,11 +128,11 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - dcv_route.rst
    * - top (v3)
      - d6c74ee
-     - detailed route (running)
-     - +1.4 (flow constraints, global route)
+     - GDS, threshold-flavour ECO; sign-off of slack and clocks only (both pass)
+     - +9.2 (sign-off, all corners)
      - 0
-     - repaired, 11,125 hold buffers
+     - +4.9 (sign-off, all corners)
      - 0
-     - not yet
+     - 0 (router); full sign-off not yet run
      - not yet
      - dcv_route.rst

@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run, routed without violations and mended by the threshold-flavour ECO (variant `v2vt`), has a full sign-off of SIGNOFF OPEN: 28 checks pass, among them `slack` (+6.0 ps setup, +2.5 ps hold over every mode and corner), `drc`, `routing` and `lvs`, and `clocks` stays open (34 register clock pins over 60 ps of slew at TT, `runs/dcv_route.rst`), and a fourth run that buffers those clock pins after the tree is in detailed route. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run, routed without violations and mended by the threshold-flavour ECO (variant `v2vt`), has a full sign-off of SIGNOFF OPEN: 28 checks pass, among them `slack` (+6.0 ps setup, +2.5 ps hold over every mode and corner), `drc`, `routing` and `lvs`, and `clocks` stays open (34 register clock pins over 60 ps of slew at TT, `runs/dcv_route.rst`), and a fourth run that buffers those clock pins after the tree (variant `v3`) is routed clean and passes `clocks` and `slack` in a partial sign-off; its full sign-off is still to be made. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
 ![Routed top (third run), drawn from its GDS](runs/dcv_route_v2.png)
 
@@ -37,7 +37,7 @@ Closed: the specification, the interface, the model and its vectors, the frozen 
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's sign-off: `clocks` (34 register clock pins at 61 to 117.1 ps of slew at TT, `dcv:clocks:slew/*`) on the third run; the fourth run (variant `v3`: clock slew buffers after the tree, `scan_in` timed 60 ps tighter in the flow) is in detailed route, then needs `make dcv-vt-eco dcv-final DCV_VARIANT=v3` and its sign-off;
+- the top's sign-off: `clocks` (34 register clock pins at 61 to 117.1 ps of slew at TT, `dcv:clocks:slew/*`) on the third run; the fourth run (variant `v3`: clock slew buffers after the tree, `scan_in` timed 60 ps tighter in the flow) is routed, has had its threshold-flavour ECO and passes `clocks` and `slack` (+9.2 ps setup, +4.9 ps hold) in a partial sign-off; its full sign-off is still to be made;
 - flat timing on the routed top: `func` at SS -14.1 ps at `scan_in[4]` into tile 4, where the tile's timing model is optimistic behind its scan inputs (`flat_timing`);
 - the hand-off views in `build/handoff` are still those of the second run;
 - `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
