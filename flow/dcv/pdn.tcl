@@ -39,14 +39,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The core grid stops at each macro's halo. Rows end 1.08 um short of a
+# macro's top and bottom edges (flow/dcv/tapcell.tcl), so a halo of 1.08 um
+# there put the outermost rail of every channel row on the halo's edge, where
+# the core's M5 straps stop short of it: on the fourth routed top that rail
+# reached the grid only at the channels between tile columns, 67 um away, and
+# sign-off's IR check found 19.6 mV (2.80%) on VSS at the end of one such row.
+# A halo of 0.54 um above and below takes the straps over that rail.
 # Tile supply straps are on M5, the tile's top layer
 define_pdn_grid -name tile -macro -cells [lsort -unique $tile_masters] -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid tile -layers {M5 M6}
 
 # SRAM supply pins are M4 straps across the macro
 define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
