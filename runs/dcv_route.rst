@@ -139,4 +139,25 @@ Variant ``v3`` from the third run's placed database (``3_place.odb``) with the f
 - Global route: no overflow, 15.7%, 889,558 um; worst setup slack +1.4 ps with the flow's constraints (``scan_in[0..15]`` at 460 ps).
 - Detailed route: a first attempt from 16:36 was killed by the out-of-memory killer in its second pass, when a sign-off run and the own checks ran beside it. Second attempt (``make dcv-route dcv-final DCV_VARIANT=v3``): 8,242, 446, 6, 2, 2 and 0 violations; final report with the flow's constraints +14.8 ps at SS.
 - Threshold-flavour ECO (``make dcv-vt-eco DCV_VARIANT=v3``, then ``dcv-final``): nothing under the setup margin; 14 cells slower for 7 hold endpoints; worst setup +8.5 ps and hold +3.0 ps in the flow's view; wire entries unchanged (3,334,918).
-- Partial sign-off (``signoff run signoff/dcv.toml -D variant=v3 --only clocks,slack -j 8 --out build/signoff/dcv-v3-quick``): ``slack`` passes all 36 items (setup +9.2 ps, hold +4.9 ps); ``clocks`` passes every item, and fails only on its pending row, which that layout makes obsolete. The full sign-off of this run has not been made.
+- Partial sign-off (``signoff run signoff/dcv.toml -D variant=v3 --only clocks,slack -j 8 --out build/signoff/dcv-v3-quick``): ``slack`` passes all 36 items (setup +9.2 ps, hold +4.9 ps); ``clocks`` passes every item, and fails only on its pending row, which that layout makes obsolete. The full sign-off of this run followed.
+
+.. image:: dcv_route_v3.png
+
+The fourth run's final GDS after its threshold-flavour ECO, drawn by ``make dcv-final DCV_VARIANT=v3`` (``scripts/layout_image.py``, M1 to M5).
+
+Sign-off of the fourth run (``signoff run signoff/dcv.toml -D variant=v3 --record -j 6 --out build/signoff/dcv-v3``, commit a03ef07, 89 minutes, ``drc`` the longest): SIGNOFF FAIL, 27 checks passed.
+
+.. code-block:: text
+
+   PASS  lock placement size design structure equiv crossings grid parasitics
+         electrical slack bench corners constrained exceptions sdc macros coverage
+         power lvs routing gatesim rtl mutants drc levels goals
+   FAIL  ir        drop/VSS 2.8031 % (at most 2.5), 19.6 mV at u_result_path/place12084 (134.541, 109.08)
+   FAIL  clocks    pending/slew/*: nothing fails under the pending row dcv:clocks:slew/*: remove the row
+
+Figures (``build/signoff/dcv-v3/report.json``, written to ``runs/signoff.csv``): setup slack +9.2 ps and hold slack +4.9 ps over both modes and the three corners, 37,962 timed endpoints; 254.9 mW on the workload at TT; 820,176 um of wire; IR 2.15% on VDD and 2.80% on VSS; drc 0 violations on 310 of 1,548 windows; ``exceptions`` 18, 1,804 excepted endpoints (with the crossing constraints of commit a0cc264). Every register clock pin is within sign-off's slew bound, so the pending clock row was removed.
+
+Cause of the IR miss, read from the check's voltage map (``ir/VSS.voltage.csv``) and the database: the VSS rail at y = 109.08 um, the top rail of the last row under tile 8, rises steadily from 2.8 mV at x = 63 um to 19.6 mV at its east end, 134.7 um. Rows stop 1.08 um short of a macro's top and bottom edges, and the macro power grids had a halo of the same 1.08 um, so that rail lay on the halo's edge and the core's M5 straps in the channel stopped 0.5 um short of it (one via stack from M2 to M5 on it between x = 67 and 134 um, against 13 on the rail below). It met the grid only at the channel between tile columns. The third run had 1.75% at the same spot; the fourth placed six weight fan-out repeaters on that row where the third had three. The same holds for the bottom rail of the first row above each tile (VDD's worst, 2.15%, at y = 101.25 um). From commit 58a3402 the macro grids have a halo of 0.54 um above and below; on a trial floorplan (variant ``pdntest``) both rails get 13 via stacks in that channel. The fix needs a new floorplan, so it goes into the top's next run.
+
+Own checks on the fourth run (``make own-checks DCV_VARIANT=v3``): flops behind clock gates 97.78%, SLVT 26.79% (pass); flat clock at SS insertion 414.2 to 491.1 ps and skew 77.0 ps over 38,346 sinks (tile flops 414.2 to 457.8 ps, top flops 434.4 to 491.1 ps, SRAM pins 445.1 to 469.4 ps; pass); flat timing ``func`` at SS setup +18.6 ps, at FF hold +4.9 ps, ``shift`` at SS setup +126.0 ps, at FF hold +4.9 ps (pass: the ``scan_in`` paths that missed flat on the third run meet with the flow's 60 ps tighter budget); power ratios idle 7.5%, half-masked 36.0%, the top's share of full load 15.2% (pass); channels pass, tile utilization 63.6% (fails, as before); scan shift simulation of the tile chains and of chains 16 to 19 pass. The hand-off views in ``build/handoff`` were written from this run (``make handoff DCV_VARIANT=v3``).
+

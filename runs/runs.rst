@@ -127,12 +127,12 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 35,831 top cells placed
      - dcv_route.rst
    * - top (v3)
-     - d6c74ee
-     - GDS, threshold-flavour ECO; sign-off of slack and clocks only (both pass)
-     - +9.2 (sign-off, all corners)
+     - d6c74ee (sign-off at a03ef07)
+     - GDS, threshold-flavour ECO, sign-off (SIGNOFF FAIL: ir 2.80% on VSS; clocks passes)
+     - +9.2 (sign-off, all corners); flat +18.6
      - 0
-     - +4.9 (sign-off, all corners)
+     - +4.9 (sign-off, all corners); flat +4.9
      - 0
-     - 0 (router); full sign-off not yet run
-     - not yet
+     - 0 (router); routing, lvs and drc checks PASS
+     - 4,768 um2 of the top's own cells
      - dcv_route.rst

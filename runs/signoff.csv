@@ -6,19 +6,19 @@ dcv,bench_mask_to_ns,10074
 dcv,bench_sustained_cycles,28199
 dcv,bench_workload_from_ns,2772
 dcv,bench_workload_to_ns,30942
-dcv,cell_area_um2,4735.72
+dcv,cell_area_um2,4768.39
 dcv,core_area_um2,148764
 dcv,die_area_um2,152128
 dcv,excepted_endpoints,1804
 dcv,exceptions,18
-dcv,hold_slack_ns,0.002456
+dcv,hold_slack_ns,0.004861
 dcv,max_delays_ns,1
 dcv,period_ns,1
-dcv,power_mw,254.554
-dcv,setup_slack_ns,0.00604
+dcv,power_mw,254.909
+dcv,setup_slack_ns,0.009243
 dcv,synth_cells,17859
 dcv,timed_endpoints,37962
-dcv,wire_length_um,809761
+dcv,wire_length_um,820176
 dcv_tile,bench_idle_from_ns,971
 dcv_tile,bench_idle_to_ns,10896
 dcv_tile,bench_mask_from_ns,7774

@@ -4,9 +4,9 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**: its third run, routed without violations and mended by the threshold-flavour ECO (variant `v2vt`), has a full sign-off of SIGNOFF OPEN: 28 checks pass, among them `slack` (+6.0 ps setup, +2.5 ps hold over every mode and corner), `drc`, `routing` and `lvs`, and `clocks` stays open (34 register clock pins over 60 ps of slew at TT, `runs/dcv_route.rst`), and a fourth run that buffers those clock pins after the tree (variant `v3`) is routed clean and passes `clocks` and `slack` in a partial sign-off; its full sign-off is still to be made. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**. Its fourth run (variant `v3`: clock slew buffers after the tree, routed without violations, then a threshold-flavour ECO that moves no wire) has a full sign-off of SIGNOFF FAIL with 27 checks passing, among them `slack` (+9.2 ps setup, +4.9 ps hold over every mode and corner), `clocks`, `drc`, `routing` and `lvs`; `ir` fails with 2.80% static drop on VSS against 2.5%, at the end of a channel row whose outer rail met the power grid only 67 um away (`runs/dcv_route.rst`). The power grid's macro halo is mended (commit 58a3402) and the top's next run is built with it. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
-![Routed top (third run), drawn from its GDS](runs/dcv_route_v2.png)
+![Routed top (fourth run), drawn from its GDS](runs/dcv_route_v3.png)
 
 ## Targets
 
@@ -19,28 +19,26 @@ Figures from the runs named in `runs/runs.rst`.
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `runs/function.rst` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +61.4 ps setup at SS, +18.2 ps hold at FF, routed, extracted | `runs/tile_route.rst` (SIGNOFF PASS) |
-| clock, top | 1.0 ns at SS | setup and hold met in every mode and corner at sign-off, routed, extracted, tiles by their Liberty views (third run after its threshold-flavour ECO, `build/signoff/dcv-v2vt`); flat -14.1 ps at `scan_in[4]` into tile 4 (open) | `runs/dcv_route.rst` |
+| clock, top | 1.0 ns at SS | setup +9.2 ps and hold +4.9 ps at sign-off in every mode and corner, routed, extracted, tiles by their Liberty views (fourth run, `build/signoff/dcv-v3`); flat, tiles by their netlists and parasitics: `func` +18.6 ps setup at SS, +4.9 ps hold at FF | `runs/dcv_route.rst` |
 | cells a tile | about 26,000 | 25,765 synthesized, 29,078 routed without fill | `runs/tile_route.rst` |
 | tile utilization | 58% | 57.9% at the floorplan, 63.6% on the final database (open) | `make check-channels` |
-| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the third run, final tile) | `make check-gating` |
-| SLVT share | at most 35% of cells | 26.79%, flat (final top of the third run, final tile) | `make check-vt` |
-| clock insertion, flat | at most 600 ps at SS | 481.0 ps at most, routed top of the third run | `make flat-clock` |
-| clock skew, flat | under 100 ps | 62.4 ps, routed top of the third run | `make flat-clock` |
-| idle power | at most 15% of full load | 7.5% on the routed top of the third run and the routed tile | `make power-ratios` |
-| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.1% | `make power-ratios` |
-| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 1.86% (13.0 mV) (sign-off `ir`, third run) | sign-off `ir` |
+| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the fourth run, final tile) | `make check-gating` |
+| SLVT share | at most 35% of cells | 26.79%, flat (final top of the fourth run, final tile) | `make check-vt` |
+| clock insertion, flat | at most 600 ps at SS | 491.1 ps at most, routed top of the fourth run | `make flat-clock` |
+| clock skew, flat | under 100 ps | 77.0 ps, routed top of the fourth run | `make flat-clock` |
+| idle power | at most 15% of full load | 7.5% on the routed top of the fourth run and the routed tile | `make power-ratios` |
+| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.2% | `make power-ratios` |
+| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 2.80% on VSS (19.6 mV) and 2.15% on VDD (sign-off `ir`, fourth run; open), 1.86% on the third run | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 10.0 um between rows, 6.3 to 6.7 um between columns | `make check-channels` |
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation (third run, variant `v2`) and its timing closed at sign-off by a scripted threshold-flavour ECO that moves no wire (variant `v2vt`), its hand-off views in `build/handoff` (second run), flat clock insertion and skew, the power ratios and the top's IR drop, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, and CI. Sign-off's `exceptions` check passes since the crossing exceptions name pins at one end (it found no path under a clock start with `-through` pins).
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation and timing met at sign-off and flat after a scripted threshold-flavour ECO that moves no wire (fourth run, variant `v3`), its clock slew, its hand-off views in `build/handoff` (fourth run), flat clock insertion and skew, the power ratios, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's sign-off: `clocks` (34 register clock pins at 61 to 117.1 ps of slew at TT, `dcv:clocks:slew/*`) on the third run; the fourth run (variant `v3`: clock slew buffers after the tree, `scan_in` timed 60 ps tighter in the flow) is routed, has had its threshold-flavour ECO and passes `clocks` and `slack` (+9.2 ps setup, +4.9 ps hold) in a partial sign-off; its full sign-off is still to be made;
-- flat timing on the routed top: `func` at SS -14.1 ps at `scan_in[4]` into tile 4, where the tile's timing model is optimistic behind its scan inputs (`flat_timing`);
-- the hand-off views in `build/handoff` are still those of the second run;
-- `make signoff` has not run end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
+- the top's sign-off: `ir` on the fourth run, 2.80% (19.6 mV) on VSS against 2.5% (`dcv:ir:drop/VSS`); the grid is mended in the flow and awaits the top's next run;
+- `make signoff` has not yet finished end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
