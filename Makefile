@@ -132,11 +132,13 @@ test: test-model test-stage-key test-function test-power-checks ci-tile-place te
 test-model:
 	cd model && python3 -m pytest -q
 
-# The build's stage keys, on a copy of the tile's inputs, and the top
-# constraints' guard against crossing exceptions that match no pin
+# The build's stage keys, on a copy of the tile's inputs, the top
+# constraints' guard against crossing exceptions that match no pin, and the
+# check of the SDC that the top's flow writes between its steps
 test-stage-key:
 	tests/cases/stage_key/run.sh
 	openroad -no_init -no_splash -exit tests/cases/sdc_guard/run.tcl
+	openroad -no_init -no_splash -exit tests/cases/stage_sdc/run.tcl
 
 test-function:
 	signoff run signoff/dcv.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function

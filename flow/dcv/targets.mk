@@ -40,12 +40,18 @@ dcv-synth:
 	$(DCV_FLOW) clean_synth
 	$(DCV_FLOW) synth
 
-# FLOORPLAN, from 1_synth.odb
+# FLOORPLAN, from 1_synth.odb. The first step's hook swaps every flop for its
+# scan twin after the constraints were read, so the step's SDC is written again
+# from the project's constraints on the swapped database (flow/dcv/stage_sdc.tcl)
+# before the later steps read it.
 .PHONY: dcv-floorplan
 dcv-floorplan:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-floorplan
 	$(DCV_FLOW) clean_floorplan
-	$(DCV_FLOW) do-floorplan
+	$(DCV_FLOW) do-2_1_floorplan
+	$(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/stage_sdc.tcl RUN_LOG_NAME_STEM=2_1_floorplan_sdc \
+	  STAGE_ODB=2_1_floorplan.odb STAGE_SDC=2_1_floorplan.sdc
+	$(DCV_FLOW) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT, from 2_floorplan.odb
 .PHONY: dcv-place
@@ -53,6 +59,7 @@ dcv-place:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-place
 	$(DCV_FLOW) clean_place
 	$(DCV_FLOW) do-place
+	tclsh flow/dcv/sdc_check.tcl $(DCV_RESULTS)/3_place.sdc
 
 # CLOCK TREE, from 3_place.odb
 .PHONY: dcv-cts
@@ -60,6 +67,7 @@ dcv-cts:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-cts
 	$(DCV_FLOW) clean_cts
 	$(DCV_FLOW) do-cts
+	tclsh flow/dcv/sdc_check.tcl $(DCV_RESULTS)/4_cts.sdc
 
 # ROUTING, from 4_cts.odb
 .PHONY: dcv-grt dcv-route
@@ -71,6 +79,7 @@ dcv-grt:
 dcv-route:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-route
 	$(DCV_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	tclsh flow/dcv/sdc_check.tcl $(DCV_RESULTS)/5_route.sdc
 
 # ECO, from the routed and filled 5_3_fillcell.odb: repairs the scan inputs'
 # paths into the tiles (flow/dcv/eco.tcl) and writes 5_4_eco.odb, which then
