@@ -161,3 +161,14 @@ Cause of the IR miss, read from the check's voltage map (``ir/VSS.voltage.csv``)
 
 Own checks on the fourth run (``make own-checks DCV_VARIANT=v3``): flops behind clock gates 97.78%, SLVT 26.79% (pass); flat clock at SS insertion 414.2 to 491.1 ps and skew 77.0 ps over 38,346 sinks (tile flops 414.2 to 457.8 ps, top flops 434.4 to 491.1 ps, SRAM pins 445.1 to 469.4 ps; pass); flat timing ``func`` at SS setup +18.6 ps, at FF hold +4.9 ps, ``shift`` at SS setup +126.0 ps, at FF hold +4.9 ps (pass: the ``scan_in`` paths that missed flat on the third run meet with the flow's 60 ps tighter budget); power ratios idle 7.5%, half-masked 36.0%, the top's share of full load 15.2% (pass); channels pass, tile utilization 63.6% (fails, as before); scan shift simulation of the tile chains and of chains 16 to 19 pass. The hand-off views in ``build/handoff`` were written from this run (``make handoff DCV_VARIANT=v3``).
 
+
+Fifth run: ``make signoff`` from a clean checkout
+-------------------------------------------------
+
+A fresh clone of commit a03ef07, with its own empty ``build/`` under ``/var/cache``, ran ``make signoff`` from 21:05 on 8 threads for each flow.
+
+- Tile: every stage ran again, and the results of synthesis, floorplan, placement, the tree and routing were byte for byte those of the main build (SHA-1 of ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``, ``6_final.odb`` and ``6_final.v``; the GDS differs in its time stamp). Its sign-off, beside the top's build: SIGNOFF PASS dcv_tile, 26 checks passed.
+- While the tile routed, the clone was moved to commit 58a3402 (the power grid's halo, which the tile does not read; the tile's stage keys stayed valid).
+- Top: the floorplan stopped at macro placement, which could not read the floorplan step's SDC (STA-0562, ``-from`` followed by ``-to``). Cause: the step's hook swaps every flop for its scan twin by creating it again (``flow/scripts/scan_swap.tcl``) after the step has read the constraints; the timer then drops the swapped flops' pins from the crossing exceptions, and ``write_sdc`` wrote those exceptions with the emptied end left out (bounds and hold exemptions over whole clocks) or with an option and no objects. Reading the constraints again in the same session does not help: the emptied exceptions stay beside the new ones. From commit 222adac the floorplan stage writes that SDC again in a session of its own, from the project's constraints on the swapped database (``flow/dcv/stage_sdc.tcl``: 9 exceptions, each naming pins or ports), and ``flow/dcv/sdc_check.tcl`` stops the floorplan, place, tree and route steps on any exception that names no pin or port (``tests/cases/stage_sdc``, in ``make test``).
+- The same check on the earlier runs' step SDCs: on the third and fourth runs (variants ``v2`` and ``v3``), the place step's SDC had six of eight exceptions with an empty ``-through``, and from the tree step on two hold exemptions covered all paths between ``clk`` and ``cfg_clk`` in both directions. Those runs' constraints came from before the crossing exceptions named pins at one end, so their flow timed the crossings more loosely than sign-off; sign-off reads the project's own constraints on the final netlist, so its figures above stand.
+- ``make signoff`` was started again at 22:55 from commit 222adac in the same clone: the tile's eight stages were kept by their keys, and the top's stages run from synthesis.

@@ -38,7 +38,7 @@ Closed: the specification, the interface, the model and its vectors, the frozen 
 Open, each listed with its figure in `signoff/pending`:
 
 - the top's sign-off: `ir` on the fourth run, 2.80% (19.6 mV) on VSS against 2.5% (`dcv:ir:drop/VSS`); the grid is mended in the flow and awaits the top's next run;
-- `make signoff` has not yet finished end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
+- `make signoff` has not yet finished end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. A run from a clean checkout rebuilt the tile byte for byte and signed it off (SIGNOFF PASS), then stopped at the top's macro placement on an SDC that the floorplan step had written after the scan swap; that is mended (commit 222adac) and the run goes on from the top's synthesis (`runs/dcv_route.rst`). The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
