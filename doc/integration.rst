@@ -64,4 +64,4 @@ Layout
 
 The outline is a rectangle about 1.2 times taller than wide. The input streams' pins are on the north edge and all other pins on the south edge, within the width of the central spine. Signals route on M1 to M7 inside the block.
 
-The hand-off views (GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC by mode) are built by ``make`` from one database. They are not built yet: see the README for the state of the layout.
+The hand-off views are built by ``make`` (``make handoff``) from the top's final database into ``build/handoff``: GDS, netlist, SPEF, the LEF abstract, a Liberty timing model for each of the slow, typical and fast corners (each written in a session of its own), and the SDC of each mode. The block is not signed off yet: see the README for the state of the layout and the run that the views come from.

@@ -172,3 +172,11 @@ A fresh clone of commit a03ef07, with its own empty ``build/`` under ``/var/cach
 - Top: the floorplan stopped at macro placement, which could not read the floorplan step's SDC (STA-0562, ``-from`` followed by ``-to``). Cause: the step's hook swaps every flop for its scan twin by creating it again (``flow/scripts/scan_swap.tcl``) after the step has read the constraints; the timer then drops the swapped flops' pins from the crossing exceptions, and ``write_sdc`` wrote those exceptions with the emptied end left out (bounds and hold exemptions over whole clocks) or with an option and no objects. Reading the constraints again in the same session does not help: the emptied exceptions stay beside the new ones. From commit 222adac the floorplan stage writes that SDC again in a session of its own, from the project's constraints on the swapped database (``flow/dcv/stage_sdc.tcl``: 9 exceptions, each naming pins or ports), and ``flow/dcv/sdc_check.tcl`` stops the floorplan, place, tree and route steps on any exception that names no pin or port (``tests/cases/stage_sdc``, in ``make test``).
 - The same check on the earlier runs' step SDCs: on the third and fourth runs (variants ``v2`` and ``v3``), the place step's SDC had six of eight exceptions with an empty ``-through``, and from the tree step on two hold exemptions covered all paths between ``clk`` and ``cfg_clk`` in both directions. Those runs' constraints came from before the crossing exceptions named pins at one end, so their flow timed the crossings more loosely than sign-off; sign-off reads the project's own constraints on the final netlist, so its figures above stand.
 - ``make signoff`` was started again at 22:55 from commit 222adac in the same clone: the tile's eight stages were kept by their keys, and the top's stages run from synthesis.
+
+The top's stages of that run (from commit 222adac, 8 threads):
+
+- Synthesis and floorplan: the floorplan step's SDC written again after the scan swap of 6,186 flops, 9 exceptions, each naming pins or ports; the place, tree and global-route steps' SDCs pass the same check.
+- Placement: worst setup slack -3.9 ps with the flow's constraints (placement estimates).
+- Clock tree at SS, placement estimates: spine groups 292.1 to 497.0 ps before the balance (1,002 buffers), spine registers 479.7 to 539.2 ps (mean 499.0), SRAM pins 495.8 to 506.3 ps, tile pins 320.0 to 322.8 ps; 130 register clock pins on 13 nets above 45 ps of slew (worst 96.7 ps), 49.0 ps after thirteen buffers. Hold repair: 10,498 buffers at the tree, 256 at global route.
+- Global route: no overflow, 15.5% of the M2 to M7 resource, 877,550 um; worst setup slack +1.0 ps with the flow's constraints. Detailed route started at 23:33.
+- An own estimate of static IR drop on the global-route databases (``analyze_power_grid`` with the flow's placement parasitics, input activity 0.2, default bump sources; not sign-off's workload power or sources): VSS 18.4 mV (2.63%) on the fourth run's database, worst at the east end of a channel row's outer rail (133.9, 217.1), against 7.2 mV (1.02%) on this run's, worst at an SRAM column's clock balance buffer; VDD 10.1 and 10.2 mV, both at the north end of an SRAM column.
