@@ -66,3 +66,8 @@ The RTL of commit 8d51b01 holds each lane's product in a register of its own (``
 - Cells after fill: 29,078 without physical cells, SLVT 28.0%.
 
 ``signoff run signoff/dcv_tile.toml --record -j 4 --out build/so/tile_full2`` passed every check's items (drc, lvs, routing, slack, electrical, equiv, rtl, bench, coverage, mutants, gatesim, power 10.86 mW, ir), and wrote the tile's row of ``runs/signoff.csv``. Its verdict was FAIL only on the two pending rows, ``dcv_tile:rtl`` and ``dcv_tile:record``, which no longer fail and were removed. Figures: setup +61.4 ps, hold +18.2 ps, 8,166 timed endpoints, 93,747 um of signal wire.
+
+Utilization trial (not adopted yet)
+-----------------------------------
+
+The third run's final database holds 3,647 um2 of cells in a core of 5,735 um2 (63.6%, fill and decap left out) against the plan's 58 +- 3: the outline is derived at 58% of the synthesized area (57.9%), and the tree, the hold buffers and design repair add about 10%. A trial with the outline derived at 54% (``TILE_UTILIZATION=54`` on the flow's command line, variant ``util54``, from the third run's synthesis, 6 threads, so not the build's thread count): die 64.152 x 101.520 um against the plan's 63 x 101 um, core 6,159.5 um2; at global route 3,652 um2 of cells (59.3%) and worst setup slack +3.6 ps with the flow's constraints (+1.0 ps on the third run), no overflow. Its detailed route was stopped after about 30 minutes to give the cores back to the top's route, so it has no routed or signed-off result. Taking it means a new tile and a top floorplan with tile rows 3.5 um taller, so it waits for a run of both levels.
