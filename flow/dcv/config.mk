@@ -149,6 +149,15 @@ export DCV_ECO_CLOCK_SLEW = 55
 # on the third run.
 export DCV_VT_SETUP_MARGIN = 5
 export DCV_VT_HOLD_MARGIN = 3
+# Drivers whose slew at SS comes within this many percent of the Liberty limit
+# (320 ps) move one flavour faster: routing took one inverter driving two
+# tiles' inputs to 330.1 ps on the clean run, where sign-off allows 320 ps.
+export DCV_VT_SLEW_MARGIN = 5
+# Paths to scan_out take this much more setup margin (ps), as the flow gives
+# scan_in (flow/sdc/dcv.flow.sdc): on the clean run
+# flat timing found -0.5 ps from tile 5's last scan flop to scan_out[5], where
+# the top's view by the tile's timing model met it.
+export DCV_VT_SCAN_OUT_MARGIN = 60
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(DCV_SCRIPTS)/final_hook.tcl

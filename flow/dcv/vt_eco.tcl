@@ -108,6 +108,19 @@ proc vt_round { side } {
       dict set cells [get_full_name $inst] $inst
     }
   }
+  # The tiles' timing models leave out part of the delay behind their scan
+  # outputs, so the paths to scan_out get DCV_VT_SCAN_OUT_MARGIN more. A new
+  # path search frees the paths of the last, so their cells are taken first.
+  if { $side eq "max" } {
+    set ends [find_timing_paths -path_delay max -to [get_ports scan_out*] \
+      -slack_max [expr { $margin + $::env(DCV_VT_SCAN_OUT_MARGIN) }] -group_path_count 1000 -endpoint_path_count 1]
+    incr count [llength $ends]
+    foreach path_end $ends {
+      foreach inst [vt_path_cells $path_end] {
+        dict set cells [get_full_name $inst] $inst
+      }
+    }
+  }
   set swapped 0
   dict for {name inst} $cells {
     set master [get_property $inst ref_name]
@@ -136,6 +149,78 @@ proc vt_round { side } {
   return [list $count $swapped]
 }
 
+# Slew: sign-off holds every pin to its Liberty slew limit at the slow corner,
+# and routing can take a long net's driver over it where global route did not.
+# The drivers of pins within DCV_VT_SLEW_MARGIN percent of their limit move one
+# flavour faster, which drives the same wire harder, as long as their pins keep
+# the hold margin. The pins come from the timer's own slew check, with the
+# design's limit set that much below the Liberty limit of 320 ps.
+proc vt_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      set pin [sta::find_pin $name]
+      if { $pin eq "NULL" || $pin eq "" } {
+        utl::error FLW 953 "VT ECO: slew check names $name, which is no pin"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc vt_slew_round {} {
+  global hold_margin faster
+  set drivers [dict create]
+  foreach pin [vt_slew_pins] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [$driver instance]
+        if { $inst eq "NULL" || [[[sta::sta_to_db_inst $inst] getMaster] isBlock] } {
+          continue
+        }
+        dict set drivers [get_full_name $inst] $inst
+      }
+    }
+  }
+  set swapped 0
+  dict for {name inst} $drivers {
+    set clocked 0
+    foreach other [get_pins -of_objects $inst] {
+      if { [sta::pin_direction $other] eq "output" && [sta::is_clock $other] } {
+        set clocked 1
+      }
+    }
+    set master [get_property $inst ref_name]
+    set split [vt_flavour $master]
+    if { $clocked || $split eq "" } {
+      continue
+    }
+    lassign $split base flavour
+    if { ![dict exists $faster $flavour] } {
+      continue
+    }
+    set target ${base}[dict get $faster $flavour]
+    if { $target eq $master || [[ord::get_db] findMaster $target] eq "NULL" } {
+      continue
+    }
+    if { [catch { replace_cell $inst $target } message] } {
+      puts "VT ECO: $name stays $master ($message)"
+      continue
+    }
+    if { [vt_pin_slack $inst min] < $hold_margin } {
+      replace_cell $inst $master
+      continue
+    }
+    puts "VT ECO slew: $name $master to $target"
+    incr swapped
+  }
+  return [list [dict size $drivers] $swapped]
+}
+
 proc vt_report { label } {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
@@ -155,6 +240,23 @@ for { set round 0 } { $round < 20 } { incr round } {
     break
   }
 }
+set slew_limit [expr { 320.0 * (100.0 - $::env(DCV_VT_SLEW_MARGIN)) / 100.0 }]
+set_max_transition $slew_limit [current_design]
+for { set round 0 } { $round < 3 } { incr round } {
+  lassign [vt_slew_round] slew_drivers slew_swaps
+  puts "VT ECO slew round $round: $slew_drivers drivers within $::env(DCV_VT_SLEW_MARGIN)% of the slew limit, $slew_swaps cells faster"
+  incr total $slew_swaps
+  if { $slew_swaps == 0 } {
+    break
+  }
+}
+set left [llength [vt_slew_pins]]
+# The design's limit also covers the tiles' input pins, which have no Liberty
+# limit; without it only the cells' own limits count, as at sign-off.
+set_max_transition 1e6 [current_design]
+set over [llength [vt_slew_pins]]
+puts "VT ECO slew: $left pins left above [format %.0f $slew_limit] ps (tile inputs included),\
+  $over above their Liberty limits"
 vt_report "after $total swaps"
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
