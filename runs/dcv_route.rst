@@ -182,7 +182,7 @@ The top's stages of that run (from commit 222adac, 8 threads):
 - An own estimate of static IR drop on the global-route databases (``analyze_power_grid`` with the flow's placement parasitics, input activity 0.2, default bump sources; not sign-off's workload power or sources): VSS 18.4 mV (2.63%) on the fourth run's database, worst at the east end of a channel row's outer rail (133.9, 217.1), against 7.2 mV (1.02%) on this run's, worst at an SRAM column's clock balance buffer; VDD 10.1 and 10.2 mV, both at the north end of an SRAM column.
 - Detailed route: 7,944, 954, 514, 8 and 0 violations, 2 h 12 min, 25.4 GB at most.
 - Threshold-flavour ECO (``dcv-vt-eco``, commit 579fb60): worst setup -15.2 ps and hold -0.2 ps in the flow's view before; 126 cells faster for 58 setup endpoints and 6 slower for 3 hold endpoints; wire entries unchanged (3,287,704). Its own worst-slack figure after the swaps read -1,246.3 ps while its path reports and the final report (+10.4 ps setup with the flow's constraints) showed no miss: the ECO session reads parasitics extracted before the final stage renames a cloned clock gate whose name holds a '/' (``clone_1_u_result_path/u_cg_skip_centre/u_icg``), so that gate's nets have none there (STA-1650). Not mended; sign-off times the final database.
-- Sign-off of that database by ``make signoff`` (``signoff run signoff/dcv.toml -D variant=base -j 8``), stopped after 16 minutes once its result was clear: every check that had finished passed, among them ``slack`` (all 36 items), ``clocks``, ``ir`` (1.36% on VDD, 1.14% on VSS: the mended grid), ``routing``, ``lvs``, ``equiv``, ``crossings``, ``exceptions``, ``power``, ``bench`` and ``gatesim``, except ``electrical``: one pin over its slew limit at SS, ``u_act_fanout/_4957_/Y`` (an INVx2 of R flavour driving two tiles' ``act_data[468]`` inputs), 330.1 ps against 320. ``drc``, ``rtl``, ``mutants``, ``levels``, ``goals`` and ``record`` had not finished.
+- Sign-off of that database by ``make signoff`` (``signoff run signoff/dcv.toml -D variant=base -j 8``), stopped after about 26 minutes, once its result was clear: every check that had finished passed, among them ``slack`` (all 36 items), ``clocks``, ``ir`` (1.36% on VDD, 1.14% on VSS: the mended grid), ``routing``, ``lvs``, ``equiv``, ``crossings``, ``exceptions``, ``power``, ``bench`` and ``gatesim``, except ``electrical``: one pin over its slew limit at SS, ``u_act_fanout/_4957_/Y`` (an INVx2 of R flavour driving two tiles' ``act_data[468]`` inputs), 330.1 ps against 320. ``drc``, ``rtl``, ``mutants``, ``levels``, ``goals`` and ``record`` had not finished.
 - Own checks on it (``make own-checks``, run beside the sign-off and stopped with it): flops behind clock gates 97.78%, SLVT 26.83%, flat clock insertion 418.9 to 484.2 ps and skew 65.3 ps (pass); flat timing ``func`` at SS -0.5 ps at one endpoint, ``scan_out[5]`` from tile 5's last scan flop (the top's view by the tile's timing model meets it), ``func`` at FF hold +2.9 ps, ``shift`` at SS +129.4 ps.
 - Both misses went into the threshold-flavour ECO (commit 0938e68): drivers within 5% of their Liberty slew limit move one flavour faster, and paths to ``scan_out`` take 60 ps more setup margin, as the flow gives ``scan_in``. On this run's routed database (trial variant ``slewtest2``): 219 slew swaps (``_4957_`` R to L to SL), none left above a Liberty limit (63 tile input pins stay above 304 ps, where the tiles' views set no limit), 8 more cells on the ``scan_out`` paths, wires unchanged.
 - Because the ECO's script and settings are among the top's digested inputs, every stage key of the top changed with that commit, and a ``make signoff`` at 0938e68 would build the top again from synthesis. With no time for that in this session, the ECO and final stages were run again by hand on this run's routed database at commit 0938e68 (``make dcv-vt-eco dcv-final handoff``, then ``make signoff-dcv`` and ``make own-checks``).

@@ -136,3 +136,23 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router); routing, lvs and drc checks PASS
      - 4,768 um2 of the top's own cells
      - dcv_route.rst
+   * - tile (clean run)
+     - a03ef07 (tile inputs unchanged to 0938e68)
+     - GDS, sign-off (SIGNOFF PASS)
+     - +61.4 (sign-off)
+     - 0
+     - +18.2 (sign-off)
+     - 0
+     - 0 (router); byte for byte the third tile run
+     - 3,616 (cells)
+     - dcv_route.rst
+   * - top (clean run, variant base)
+     - 579fb60 (make signoff from a clean checkout)
+     - GDS, threshold-flavour ECO, sign-off stopped after electrical failed (one pin, 330.1 ps against 320)
+     - passes all 36 slack items at sign-off; flat -0.5 at scan_out[5]
+     - 0 (sign-off)
+     - passes (sign-off); flat +2.9
+     - 0
+     - 0 (router); routing, lvs, ir checks PASS
+     - not recorded
+     - dcv_route.rst

@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`). The top is **not signed off**. Its fourth run (variant `v3`: clock slew buffers after the tree, routed without violations, then a threshold-flavour ECO that moves no wire) has a full sign-off of SIGNOFF FAIL with 27 checks passing, among them `slack` (+9.2 ps setup, +4.9 ps hold over every mode and corner), `clocks`, `drc`, `routing` and `lvs`; `ir` fails with 2.80% static drop on VSS against 2.5%, at the end of a channel row whose outer rail met the power grid only 67 um away (`runs/dcv_route.rst`). The power grid's macro halo is mended (commit 58a3402) and the top's next run is built with it. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+The tile is **signed off** (`SIGNOFF PASS dcv_tile`), also from a clean checkout by `make signoff`, which rebuilt it byte for byte. The top is **not signed off** yet. The clean run's top (commit 579fb60, the power grid's halo mended) routed without violations; its sign-off passed every check that finished, among them `slack` (all 36 items), `clocks`, `ir` (1.36% on VDD, 1.14% on VSS), `routing` and `lvs`, except `electrical`, where one inverter driving two tiles' inputs reached 330.1 ps of slew against 320 ps; flat timing missed by 0.5 ps at `scan_out[5]`. Both are taken into the threshold-flavour ECO (commit 0938e68), and that run's ECO, final stage, sign-off and own checks are being made again on its routed database (`runs/dcv_route.rst`). The fourth run (variant `v3`) has a full sign-off that failed `ir` alone. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
 ![Routed top (fourth run), drawn from its GDS](runs/dcv_route_v3.png)
 
@@ -37,8 +37,9 @@ Closed: the specification, the interface, the model and its vectors, the frozen 
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's sign-off: `ir` on the fourth run, 2.80% (19.6 mV) on VSS against 2.5% (`dcv:ir:drop/VSS`); the grid is mended in the flow and awaits the top's next run;
-- `make signoff` has not yet finished end to end in one go (the top's route alone takes about 2 hours); with the stage keys, a run that stops goes on from the last finished stage. A run from a clean checkout rebuilt the tile byte for byte and signed it off (SIGNOFF PASS), then stopped at the top's macro placement on an SDC that the floorplan step had written after the scan swap; that is mended (commit 222adac) and the run goes on from the top's synthesis (`runs/dcv_route.rst`). The repair ECO stage (`make dcv-eco`) wrote its database after an in-place extraction, which rewrites the wires; that is mended, and the stage has not run again;
+- the top's sign-off: the clean run's first sign-off failed `electrical` (one pin at 330.1 ps against 320 ps) and flat timing missed by 0.5 ps at `scan_out[5]`; the ECO that mends both has run on that run's routed database, and its sign-off is the next result;
+- `make signoff` ran from a clean checkout at commit 579fb60 through both levels' GDS, the tile's sign-off (SIGNOFF PASS) and the top's, which was stopped once `electrical` had failed. The ECO's change (commit 0938e68) is among the top's digested inputs, so `make signoff` at that commit builds the top again from synthesis (about 4 hours), which has not been run;
+- the threshold-flavour ECO's own worst-slack figure reads -1,246.3 ps after its swaps while its path reports show no miss: its session's parasitics lack the nets of a cloned clock gate that the final stage renames;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
