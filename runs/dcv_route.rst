@@ -186,3 +186,17 @@ The top's stages of that run (from commit 222adac, 8 threads):
 - Own checks on it (``make own-checks``, run beside the sign-off and stopped with it): flops behind clock gates 97.78%, SLVT 26.83%, flat clock insertion 418.9 to 484.2 ps and skew 65.3 ps (pass); flat timing ``func`` at SS -0.5 ps at one endpoint, ``scan_out[5]`` from tile 5's last scan flop (the top's view by the tile's timing model meets it), ``func`` at FF hold +2.9 ps, ``shift`` at SS +129.4 ps.
 - Both misses went into the threshold-flavour ECO (commit 0938e68): drivers within 5% of their Liberty slew limit move one flavour faster, and paths to ``scan_out`` take 60 ps more setup margin, as the flow gives ``scan_in``. On this run's routed database (trial variant ``slewtest2``): 219 slew swaps (``_4957_`` R to L to SL), none left above a Liberty limit (63 tile input pins stay above 304 ps, where the tiles' views set no limit), 8 more cells on the ``scan_out`` paths, wires unchanged.
 - Because the ECO's script and settings are among the top's digested inputs, every stage key of the top changed with that commit, and a ``make signoff`` at 0938e68 would build the top again from synthesis. With no time for that in this session, the ECO and final stages were run again by hand on this run's routed database at commit 0938e68 (``make dcv-vt-eco dcv-final handoff``, then ``make signoff-dcv`` and ``make own-checks``).
+
+ECO of commit 0938e68 on the clean run's routed database
+--------------------------------------------------------
+
+``make dcv-vt-eco dcv-final handoff`` in the clean checkout at commit 0938e68: 134 cells faster for 59 setup endpoints (the ``scan_out`` paths included), 6 slower for 3 hold endpoints, then 219 drivers faster for slew in two rounds (none left above a Liberty limit; 63 tile input pins stay above 304 ps, where the tiles' views set no limit); wire entries unchanged (3,287,704); the same swaps as the trial. Final report with the flow's constraints: worst setup +10.4 ps at SS.
+
+.. image:: dcv_route_clean.png
+
+The clean run's final GDS after this ECO, drawn by ``make dcv-final`` (``scripts/layout_image.py``, M1 to M5).
+
+Own checks (``make own-checks``): flops behind clock gates 97.78% and SLVT 26.86% (pass); flat clock at SS insertion 418.9 to 484.2 ps, skew 65.3 ps over 38,346 sinks (tile flops 418.9 to 468.9 ps, top flops 431.4 to 484.2 ps, SRAM pins 451.5 to 465.6 ps; pass); flat timing ``func`` at SS setup +19.1 ps and hold +25.1 ps, at FF hold +2.9 ps, ``shift`` at SS setup +129.4 ps, at FF hold +2.9 ps (pass); power ratios idle 7.5%, half-masked 36.0%, the top's share of full load 15.1% (pass); channels pass, tile utilization 63.6% (fails); the scan shift simulations of the tile chains and of chains 16 to 19 on the final top pass.
+
+Sign-off (``make signoff-dcv``: ``signoff run signoff/dcv.toml -D variant=base -j 8 --out build/signoff/dcv``, 71 minutes, ``drc`` the longest): **SIGNOFF PASS dcv**, 29 checks passed (lock, frozen, antenna, rebuilt and faults not applicable). ``electrical`` passes all 13 items; ``slack`` all 36 (setup +10.5 ps, hold +2.9 ps over both modes and the three corners, 37,962 timed endpoints); ``clocks``, ``ir`` (1.36% on VDD, 1.14% on VSS), ``drc`` (0 violations on 310 of 1,548 windows), ``routing``, ``lvs``, ``equiv``, ``rtl``, ``gatesim``, ``mutants``, ``crossings``, ``exceptions``, ``power`` (254.7 mW at TT) and ``record`` (22 figures within 2% of ``runs/signoff.csv``) among them; 809,270 um of wire, 4,712.9 um2 of the top's own cells.
+

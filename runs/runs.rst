@@ -156,3 +156,13 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router); routing, lvs, ir checks PASS
      - not recorded
      - dcv_route.rst
+   * - top (clean run after the ECO of 0938e68)
+     - 0938e68 (ECO and later stages by hand on the clean run's routed database)
+     - GDS, sign-off (SIGNOFF PASS dcv, 29 checks)
+     - +10.5 (sign-off, all corners); flat +19.1
+     - 0
+     - +2.9 (sign-off, all corners); flat +2.9
+     - 0
+     - 0 (router); drc PASS on 310 of 1,548 windows
+     - 4,712.9 um2 of the top's own cells
+     - dcv_route.rst

@@ -4,9 +4,9 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed tile, drawn from its GDS](runs/dcv_tile_route.png)
 
-The tile is **signed off** (`SIGNOFF PASS dcv_tile`), also from a clean checkout by `make signoff`, which rebuilt it byte for byte. The top is **not signed off** yet. The clean run's top (commit 579fb60, the power grid's halo mended) routed without violations; its sign-off passed every check that finished, among them `slack` (all 36 items), `clocks`, `ir` (1.36% on VDD, 1.14% on VSS), `routing` and `lvs`, except `electrical`, where one inverter driving two tiles' inputs reached 330.1 ps of slew against 320 ps; flat timing missed by 0.5 ps at `scan_out[5]`. Both are taken into the threshold-flavour ECO (commit 0938e68), and that run's ECO, final stage, sign-off and own checks are being made again on its routed database (`runs/dcv_route.rst`). The fourth run (variant `v3`) has a full sign-off that failed `ir` alone. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
+Both levels are **signed off**: `SIGNOFF PASS dcv_tile` and `SIGNOFF PASS dcv` (29 checks, among them slack at +10.5 ps setup and +2.9 ps hold over every mode and corner, electrical, clocks, IR, DRC, routing and LVS). The tile and the top's stages through routing come from one `make signoff` run on a clean checkout (commit 579fb60), which rebuilt the tile byte for byte; the top's threshold-flavour ECO was then mended (commit 0938e68: slew and `scan_out` margins) and its ECO, final stage, sign-off and own checks were run again by hand on that run's routed database. A `make signoff` at 0938e68 would rebuild the top from synthesis, since the ECO's script is among the top's digested inputs; it has not been run. Open: tile utilization 63.6% against 58 +- 3. The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
 
-![Routed top (fourth run), drawn from its GDS](runs/dcv_route_v3.png)
+![Routed top (clean run after its ECO), drawn from its GDS](runs/dcv_route_clean.png)
 
 ## Targets
 
@@ -19,27 +19,26 @@ Figures from the runs named in `runs/runs.rst`.
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `runs/function.rst` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +61.4 ps setup at SS, +18.2 ps hold at FF, routed, extracted | `runs/tile_route.rst` (SIGNOFF PASS) |
-| clock, top | 1.0 ns at SS | setup +9.2 ps and hold +4.9 ps at sign-off in every mode and corner, routed, extracted, tiles by their Liberty views (fourth run, `build/signoff/dcv-v3`); flat, tiles by their netlists and parasitics: `func` +18.6 ps setup at SS, +4.9 ps hold at FF | `runs/dcv_route.rst` |
+| clock, top | 1.0 ns at SS | setup +10.5 ps and hold +2.9 ps at sign-off in every mode and corner, routed, extracted, tiles by their Liberty views (SIGNOFF PASS, clean run after its ECO, `build/signoff/dcv`); flat, tiles by their netlists and parasitics: `func` +19.1 ps setup at SS, +2.9 ps hold at FF | `runs/dcv_route.rst` |
 | cells a tile | about 26,000 | 25,765 synthesized, 29,078 routed without fill | `runs/tile_route.rst` |
 | tile utilization | 58% | 57.9% at the floorplan, 63.6% on the final database (open) | `make check-channels` |
-| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the fourth run, final tile) | `make check-gating` |
-| SLVT share | at most 35% of cells | 26.79%, flat (final top of the fourth run, final tile) | `make check-vt` |
-| clock insertion, flat | at most 600 ps at SS | 491.1 ps at most, routed top of the fourth run | `make flat-clock` |
-| clock skew, flat | under 100 ps | 77.0 ps, routed top of the fourth run | `make flat-clock` |
-| idle power | at most 15% of full load | 7.5% on the routed top of the fourth run and the routed tile | `make power-ratios` |
-| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.2% | `make power-ratios` |
-| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 2.80% on VSS (19.6 mV) and 2.15% on VDD (sign-off `ir`, fourth run; open), 1.86% on the third run | sign-off `ir` |
+| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the clean run, final tile) | `make check-gating` |
+| SLVT share | at most 35% of cells | 26.86%, flat (final top of the clean run, final tile) | `make check-vt` |
+| clock insertion, flat | at most 600 ps at SS | 484.2 ps at most, routed top of the clean run | `make flat-clock` |
+| clock skew, flat | under 100 ps | 65.3 ps, routed top of the clean run | `make flat-clock` |
+| idle power | at most 15% of full load | 7.5% on the routed top of the clean run and the routed tile | `make power-ratios` |
+| half-masked layer power | at most 62% of full load | 36.0% on the same; the top's share of full load 15.1% | `make power-ratios` |
+| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 1.36% on VDD and 1.14% on VSS (sign-off `ir`, clean run); 2.80% on VSS on the fourth run, before the grid's halo was mended | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 10.0 um between rows, 6.3 to 6.7 um between columns | `make check-channels` |
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views, the top from scan insertion to a routed GDS with no router violation and timing met at sign-off and flat after a scripted threshold-flavour ECO that moves no wire (fourth run, variant `v3`), its clock slew, its hand-off views in `build/handoff` (fourth run), flat clock insertion and skew, the power ratios, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, and CI.
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views (SIGNOFF PASS, also from a clean checkout), the top from synthesis to a routed GDS with no router violation and a scripted threshold-flavour ECO that moves no wire (SIGNOFF PASS, clean run), flat timing in both modes at SS and FF, flat clock insertion and skew, the power ratios, IR drop, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, the check of the flow's written SDC, and CI. The hand-off views in `build/handoff` of the clean checkout's build were written from the clean run after its ECO.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- the top's sign-off: the clean run's first sign-off failed `electrical` (one pin at 330.1 ps against 320 ps) and flat timing missed by 0.5 ps at `scan_out[5]`; the ECO that mends both has run on that run's routed database, and its sign-off is the next result;
-- `make signoff` ran from a clean checkout at commit 579fb60 through both levels' GDS, the tile's sign-off (SIGNOFF PASS) and the top's, which was stopped once `electrical` had failed. The ECO's change (commit 0938e68) is among the top's digested inputs, so `make signoff` at that commit builds the top again from synthesis (about 4 hours), which has not been run;
-- the threshold-flavour ECO's own worst-slack figure reads -1,246.3 ps after its swaps while its path reports show no miss: its session's parasitics lack the nets of a cloned clock gate that the final stage renames;
+- `make signoff` has not run in one go at the newest flow: it ran from a clean checkout at commit 579fb60 through both levels' GDS and the tile's sign-off; the top's sign-off there failed `electrical` on one pin (330.1 ps against 320 ps), and the ECO change that mends it (commit 0938e68) was run with the final stage, sign-off and own checks by hand on that run's routed database. The stage keys digest all of a level's flow files for every stage, so at 0938e68 `make signoff` would rebuild the top from synthesis (about 4 hours, then sign-off);
+- the threshold-flavour ECO's own worst-slack figure reads -1,246.3 ps after its swaps while its path reports and the final report show no miss: its session's parasitics lack the nets of a cloned clock gate that the final stage renames;
 - tile utilization of 63.6% on its final database against 58 +- 3 (`tile_utilization`);
 - the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
 
@@ -53,7 +52,7 @@ make test
 
 It runs the model's self-tests, tests of the build's stage keys and of the constraints' guard on crossing exceptions, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
-Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (several hours on 15 cores; not yet run end to end in one go: its steps ran one by one, `runs/dcv_route.rst`):
+Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (about 7 hours on 15 cores; run from a clean checkout at commit 579fb60, and at the newest commit only from the top's ECO on, `runs/dcv_route.rst`):
 
 ```
 make signoff
