@@ -35,7 +35,7 @@ Figures from the runs named in `runs/runs.rst`.
 
 Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS and its views (SIGNOFF PASS, also from a clean checkout), the top from synthesis to a routed GDS with no router violation and a scripted threshold-flavour ECO that moves no wire (SIGNOFF PASS, clean run), flat timing in both modes at SS and FF, flat clock insertion and skew, the power ratios, IR drop, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, the check of the flow's written SDC, and CI. The hand-off views in `build/handoff` of the clean checkout's build were written from the clean run after its ECO.
 
-Open, each listed with its figure in `signoff/pending`:
+Open (the last two are listed with their figures in `signoff/pending`):
 
 - `make signoff` has not run in one go at the newest flow: it ran from a clean checkout at commit 579fb60 through both levels' GDS and the tile's sign-off; the top's sign-off there failed `electrical` on one pin (330.1 ps against 320 ps), and the ECO change that mends it (commit 0938e68) was run with the final stage, sign-off and own checks by hand on that run's routed database. The stage keys digest all of a level's flow files for every stage, so at 0938e68 `make signoff` would rebuild the top from synthesis (about 4 hours, then sign-off);
 - the threshold-flavour ECO's own worst-slack figure reads -1,246.3 ps after its swaps while its path reports and the final report show no miss: its session's parasitics lack the nets of a cloned clock gate that the final stage renames;
