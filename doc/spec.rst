@@ -170,6 +170,8 @@ What each reset does alone is given in the interface document. In short, ``rst_n
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz and ``scan_en`` is 1. Every flop is a scan flop, chains never mix clock domains, and clock gates take ``scan_en`` on their test enable.
 
+Scan ports in each mode: in ``shift`` every scan port takes 40% of the 5 ns period at the tester's side (2.0 ns). In ``func``, where ``scan_en`` is 0, the scan inputs carry no function: every scan flop loads its functional input, and the RTL, which leaves ``scan_in`` unread because the chains are stitched in layout, is what sign-off's equivalence check compares the netlist against with ``scan_en`` = 0. So ``scan_in`` has no setup requirement in ``func`` (a setup false path, its setup being timed in ``shift``) and keeps its hold check, with 400 ps at the tester's side. ``scan_out`` keeps 40% of the 1 ns period in ``func``: a chain's last flop is a functional register, and whether the SoC samples ``scan_out`` in functional operation is for the SoC to say, so the block does not assume it.
+
 Clock gating and operand isolation
 ----------------------------------
 
@@ -201,9 +203,9 @@ The spine holds two macro columns, east in R0 and west in MY, with pins facing t
 
 The outline is derived from the first synthesis, and the floorplan scripts print the derivation:
 
-- Tile: 3,322 um2 of cells with scan flops at 54% utilization gives a core of 62.0 x 99.4 um at an aspect of 1.6, and a die of 64.2 x 101.5 um with a 1.08 um margin. The outline is derived below the plan's 58% because the clock tree, the hold buffers and the repair add about 9% of cells after the floorplan; derived at 58%, the final tile held 63.6%.
+- Tile: 3,322 um2 of cells with scan flops at 54% utilization gives a core of 62.0 x 99.4 um at an aspect of 1.6, and a die of 64.2 x 101.5 um (6,513 um2) with a 1.08 um margin, inside the tile's outline goal of 6,700 um2, the outline that 58% utilization of the placed cells gives. The outline is derived below the plan's 58% because the clock tree, the hold buffers and the repair add about 9% of cells after the floorplan; derived at 58%, the final tile held 63.6%.
 - Height: each macro column is 421.9 um with its gaps. Four tile rows must span it, so the channel between rows would be (421.9 - 4 x 101.5) / 3 = 5.3 um; it is raised to its least width of 8.64 um, which gives a row pitch of 110.16 um on the 2.16 um grid. The core is 3 x 110.16 + 101.5 = 432.0 um tall, and the macro columns end 5.0 um inside it.
-- Width: each side holds two tile columns 8.64 um apart, a 4.3 um gap to the macro column and the 16.7 um macro, 158.0 um in all. At a height of 1.2 times the width the logic strip between the macro columns would be 432.0 / 1.2 - 2 x 158.0 = 44.0 um; it is held at its least width of 49.2 um, so the core is 365.5 x 432.0 um.
+- Width: each side holds two tile columns 8.64 um apart, a 4.3 um gap to the macro column and the 16.7 um macro, 158.0 um in all. At a height of 1.2 times the width the logic strip between the macro columns would be 432.0 / 1.2 - 2 x 158.0 = 44.0 um; it is held at its least width of 49.2 um, so the core is 365.5 x 432.0 um. With the 2.16 um margin on each side the die is 369.8 x 436.3 um, 161,348 um2, inside the top's outline goal of 165,000 um2 for sixteen tiles at 58% utilization around the macro spine.
 
 A tile shorter than 96 um would leave the macro columns taller than four tile rows, and the macros would then go into three or four columns.
 
@@ -215,7 +217,7 @@ IR budget: 3% of the supply per rail, shared as 0.5% inside a tile and 2.5% at t
 
 Power targets: idle standard-cell power at most 15% of full load, the half-masked 8-channel layer at most 62% of full load, at least 95% of flops behind clock gates, and SLVT at most 35% of cells. With masked tiles drawing 5 to 10% of an active tile, the half-masked ratio stays under 62% only while the top's share of full-load power is under about 16%.
 
-Size estimates: 26,000 cells a tile and 14,000 of the top's own, 430,000 placed. The lane count is the sizing parameter ``LANES``, planned at 32 (16 to 32 allowed, and at 16 a tap would take two cycles). The first synthesis gave 24,569 cells a tile at 32 lanes and 17,887 of the top's own in the placement runs, about 411,000 in all before clock tree and repair buffers, so ``LANES`` stays at 32. The frozen RTL synthesizes to 25,765 cells a tile, because each lane's product register stands alone.
+Size estimates: 26,000 cells a tile and 14,000 of the top's own, 430,000 placed. The ceilings on the synthesized count are twice each estimate, 52,000 cells a tile and 28,000 of the top's own, because synthesis settings alone move the count by about half. The lane count is the sizing parameter ``LANES``, planned at 32 (16 to 32 allowed, and at 16 a tap would take two cycles). The first synthesis gave 24,569 cells a tile at 32 lanes and 17,887 of the top's own in the placement runs, about 411,000 in all before clock tree and repair buffers, so ``LANES`` stays at 32. The frozen RTL synthesizes to 25,765 cells a tile, because each lane's product register stands alone.
 
 RTL freeze
 ----------

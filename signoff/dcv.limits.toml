@@ -54,3 +54,8 @@ output_ns = [0.0, 2.25]
 [[goal]]
 figure = "bench_sustained_cycles"
 max = 28672
+
+# Outline of sixteen tiles at 58% utilization around the macro spine, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 165000

@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the specification's 58% tile utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6700

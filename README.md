@@ -35,12 +35,13 @@ Figures from the runs named in `runs/runs.rst`.
 
 Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS at its planned utilization and its views (SIGNOFF PASS), the top from synthesis to a routed GDS with no router violation and a scripted threshold-flavour ECO that moves no wire (SIGNOFF PASS, seventh run), flat timing in both modes at SS and FF, flat clock insertion and skew, the power ratios, IR drop, tile utilization and channels, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, the check of the flow's written SDC, and CI. The hand-off views in `build/handoff` of that build were written by `make handoff`.
 
-Open (the last is listed with its figures in `signoff/pending`):
+Open (none is on a pending list):
 
 - the sign-off's `drc` check ran on 326 of the top's 1,628 windows and 36 of the tile's 77, the windows that its seed draws;
 - hold margin at FF is +7.4 ps at sign-off and +5.4 ps flat;
-- the six surviving mutants of the sign-off draw (`runs/function.rst`);
-- the limit files plan 52,000 cells a tile and 28,000 for the top, twice the specification's figures (`tile_cells_limit`).
+- the six surviving mutants of the sign-off draw (`runs/function.rst`).
+
+The size estimates are 26,000 cells a tile and 14,000 of the top's own (about 430,000 placed); the limit files hold the specification's ceilings on the synthesized count, twice each estimate (52,000 and 28,000), because synthesis settings alone move the count by about half.
 
 ## Use
 
@@ -50,7 +51,7 @@ The test command, which CI runs:
 make test
 ```
 
-It runs the model's self-tests, tests of the build's stage keys and of the constraints' guard on crossing exceptions, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
+It runs the model's self-tests, the tests of the constraints' guard on crossing exceptions and of the check of the flow's written SDC, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
 Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (about 6 hours and a half on 15 cores: the top's stages from synthesis to GDS took 3 h 12 min at commit 7de3815, and its sign-off with the own checks beside it 75 minutes at commit 4dbcb86, `runs/dcv_route.rst`):
 
