@@ -16,15 +16,3 @@ set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
 # Left without setup here, design repair made its net a chain of some 60
 # buffers, 7.2 ns from the port to a tile's clock gate (runs/dcv_route.rst).
 set_max_delay 3000 -from [get_ports scan_en]
-
-# The tile's timing model leaves out part of the delay behind its scan_in pins
-# (the tile's hold buffers there take the slow edge of the long net from the
-# south edge): on the routed third run flat timing had 39 to 57 ps less slack
-# from scan_in[N] into tile N than the top's own view (runs/dcv_route.rst). The
-# flow times those sixteen inputs 60 ps later than sign-off does, so that its
-# repair leaves that room.
-set tile_scan_inputs {}
-for {set tile 0} {$tile < 16} {incr tile} {
-  lappend tile_scan_inputs [get_ports "scan_in\[$tile\]"]
-}
-set_input_delay {*}$core -max 460 $tile_scan_inputs

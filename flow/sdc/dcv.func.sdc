@@ -68,6 +68,15 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 400 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
+# In functional mode scan_en is 0, every scan flop loads its functional input and
+# the scan inputs carry no function: the RTL leaves scan_in unread (the chains are
+# stitched in layout), and sign-off's equivalence check compares the netlist with
+# scan_en = 0 against that RTL. Their setup is timed in shift mode, where the
+# chains run at 200 MHz; here they keep only their hold check. The scan outputs
+# stay timed: a chain's last flop is a functional register, and whether the SoC
+# samples scan_out in functional mode is not the block's to prove.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # CFG_CLK: REGISTER PORT
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] cfg_rst_n}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
