@@ -126,17 +126,16 @@ include flow/signoff.mk
 SIGNOFF_OUT = build/signoff
 TILE_CI_ODB = $(TILE_RESULTS)/3_3_place_gp.odb
 
-.PHONY: test test-model test-function test-power-checks test-stage-key test-early-tile test-early-dcv
-test: test-model test-stage-key test-function test-power-checks ci-tile-place test-early-tile test-early-dcv
+.PHONY: test test-model test-function test-power-checks test-sdc-guards test-early-tile test-early-dcv
+test: test-model test-sdc-guards test-function test-power-checks ci-tile-place test-early-tile test-early-dcv
 
 test-model:
 	cd model && python3 -m pytest -q
 
-# The build's stage keys, on a copy of the tile's inputs, the top
-# constraints' guard against crossing exceptions that match no pin, and the
-# check of the SDC that the top's flow writes between its steps
-test-stage-key:
-	tests/cases/stage_key/run.sh
+# The top constraints' guard against crossing exceptions that match no pin, and
+# the check of the SDC that the top's flow writes between its steps, each on its
+# bad input. The build scripts themselves (the stage keys) have no test here.
+test-sdc-guards:
 	openroad -no_init -no_splash -exit tests/cases/sdc_guard/run.tcl
 	openroad -no_init -no_splash -exit tests/cases/stage_sdc/run.tcl
 

@@ -2,32 +2,41 @@
 # SIGN-OFF AND HAND-OFF
 # ==============================================================================
 # make signoff builds both levels from the RTL to GDS (each stage whose
-# inputs changed since it was last built), writes the hand-off
-# views, runs the sign-off command on each level and then the project's own
-# checks of the targets that the command does not measure. Every step runs even
-# when an earlier check fails, and the target then fails.
+# inputs changed since it was last built), runs the sign-off command on each
+# level and the project's own checks of the targets that the command does not
+# measure, and then writes the hand-off views. Every step runs even when an
+# earlier check fails, and the target then fails.
 SIGNOFF_CORES = 8
 HANDOFF = $(CURDIR)/build/handoff
 DCV_FINAL = $(DCV_RESULTS)/6_final
 TILE_FINAL = $(TILE_RESULTS)/6_final
+STAMP = date -u '+%Y-%m-%d %H:%M:%S'
 
 .PHONY: signoff build-tile build-dcv handoff signoff-tile signoff-dcv own-checks
 
-# The tile's sign-off runs beside the top's build, on the cores that the top's
-# flow leaves free, and the own checks beside the top's sign-off: they read
-# only the final databases, and the two together took 76 minutes where they had
-# taken 79 and 58 one after the other (runs/dcv_route.rst, sixth and seventh
-# runs).
+# The tile's sign-off runs beside the top's build, on six cores while the top's
+# stages run on eight, and ends before the top's detailed route takes thirteen.
+# The own checks run beside the top's sign-off on 13 cores: they read only the
+# final databases and each runs on one or two threads. The hand-off views are
+# written last, from the databases that sign-off judged. Each step prints its
+# start and end time.
 signoff:
+	@echo "signoff: started $$($(STAMP))"
 	$(MAKE) --no-print-directory build-tile
 	status=0; \
-	$(MAKE) --no-print-directory signoff-tile SIGNOFF_CORES=6 & tile=$$!; \
+	( echo "signoff-tile: started $$($(STAMP))"; $(MAKE) --no-print-directory signoff-tile SIGNOFF_CORES=6; \
+	  s=$$?; echo "signoff-tile: ended $$($(STAMP)), status $$s"; exit $$s ) & tile=$$!; \
 	$(MAKE) --no-print-directory build-dcv || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-dcv & dcv=$$!; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$tile || status=1; \
+	( echo "signoff-dcv: started $$($(STAMP))"; $(MAKE) --no-print-directory signoff-dcv SIGNOFF_CORES=13; \
+	  s=$$?; echo "signoff-dcv: ended $$($(STAMP)), status $$s"; exit $$s ) & dcv=$$!; \
+	echo "own-checks: started $$($(STAMP))"; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "own-checks: ended $$($(STAMP))"; \
 	wait $$dcv || status=1; \
+	echo "handoff: started $$($(STAMP))"; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "signoff: ended $$($(STAMP)), status $$status"; \
 	exit $$status
 
 # Each stage of a level runs unless its key shows that its results were built
@@ -36,7 +45,8 @@ signoff:
 define run-stages
 set -e; for stage in $(2); do \
   if $(STAGE_KEY) check $(1) $$stage; then echo "$$stage: kept, its inputs are unchanged"; \
-  else $(MAKE) --no-print-directory $$stage; $(STAGE_KEY) write $(1) $$stage; fi; \
+  else echo "$$stage: started $$($(STAMP))"; $(MAKE) --no-print-directory $$stage; $(STAGE_KEY) write $(1) $$stage; \
+  echo "$$stage: ended $$($(STAMP))"; fi; \
 done
 endef
 

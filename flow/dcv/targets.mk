@@ -11,6 +11,10 @@ DCV_LOGS = $(DCV_WORK)/logs/asap7/dcv/$(DCV_VARIANT)
 DCV_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dcv/config.mk WORK_HOME=$(DCV_WORK) FLOW_VARIANT=$(DCV_VARIANT) \
   NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE_CELLS)'
+# Every stage runs on the same eight threads, since the results depend on the
+# count, except detailed route: it takes most of the build's time and runs once
+# the tile's sign-off beside it has ended, on thirteen.
+DCV_ROUTE_CORES = 13
 
 # TILE VIEWS
 # The top reads the routed tile's views (tile-views). Early views, for the
@@ -80,7 +84,8 @@ dcv-grt:
 
 dcv-route:
 	$(STAGE_KEY) drop dcv-$(DCV_VARIANT) dcv-route
-	$(DCV_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(DCV_FLOW) NUM_CORES=$(DCV_ROUTE_CORES) do-5_2_route
+	$(DCV_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	tclsh flow/dcv/sdc_check.tcl $(DCV_RESULTS)/5_route.sdc
 
 # ECO, from the routed and filled 5_3_fillcell.odb: repairs the scan inputs'

@@ -12,8 +12,10 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TILE_CONFIG = $(CURDIR)/flow/dcv_tile/config.mk
 # The router's result depends on its thread count, so every tile stage runs on
-# the same eight.
+# the same eight, and detailed route, which runs alone in the build and takes
+# most of its time, on fourteen.
 TILE_CORES = 8
+TILE_ROUTE_CORES = 14
 TILE_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile WORK_HOME=$(BUILD_DIR) \
   DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(TILE_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RESULTS = $(BUILD_DIR)/results/asap7/dcv_tile/base
@@ -83,7 +85,8 @@ tile-route: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_FLOW) clean_route
 	$(TILE_FLOW) do-5_1_grt
 	$(call tile-corner-reports,5_1_grt,REPORT_GLOBAL_ROUTE=1)
-	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS, from 5_route.odb
 .PHONY: tile-final
