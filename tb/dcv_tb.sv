@@ -17,6 +17,9 @@ module dcv_tb;
   localparam int SUSTAINED_LIMIT = 28672;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int CFG_RESET_CYCLES = 8;
+  localparam int DRAIN_LEAD = 280;           // lands rst_n in the 16-cycle final drain
+  localparam int SPLIT_WEIGHT_BEATS = 501;   // beats taken before a word's odd beat is held back
+  localparam int SPLIT_VOXEL_BEATS = 37;
   localparam int IMAGE_DEPTH = 16384;
   localparam int MAX_JOBS = 8;
   localparam int REPORT_LIMIT = 100;
@@ -876,9 +879,12 @@ module dcv_tb;
     int          kept;
     int          span;
     int          voxels;
+    int          base;
+    int          weights;
+    int          last_strip_end;
 
     read_case("reset");
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
 
     // Reset in mid-traffic
     program_job(0);
@@ -1000,7 +1006,65 @@ module dcv_tb;
     wait_cycles(200);
     check(fine_sink.received == received, "fine beats after rst_n");
 
-    run_job(2);
+    // Same job in full, timed from its first coarse voxel beat to its last fine beat
+    prepare_job(2);
+    coarse_source.clear_marks();
+    start_job();
+    finish_job(2);
+    last_strip_end = fine_sink.strip_cycles[$] - coarse_source.first_voxel_cycle;
+
+    // Reset in the final drain
+    // The same job again, with rst_n asserted DRAIN_LEAD cycles before its last fine beat would
+    // have been sent. The tiles are then draining the last strip, and the fan-out and the result
+    // path hold live control words and results.
+    program_job(2);
+    voxels = coarse_source.voxels_accepted;
+    queue_job(2);
+    wait_weights(coarse_source.weights_accepted + WEIGHT_BEATS, 4 * WEIGHT_BEATS);
+    coarse_source.clear_marks();
+    start_job();
+    wait_running(voxels, 2000);
+    wait_cycles(last_strip_end - DRAIN_LEAD - (cycle - coarse_source.first_voxel_cycle));
+    received = fine_sink.received;
+    core_reset();
+    wait_cycles(200);
+    check(fine_sink.received == received, "fine beats after rst_n in the final drain");
+    expect_status(1'b0, 0);
+    run_job(1);
+
+    // Reset between the two beats of a weight word
+    // A gap holds back the odd beat while rst_n is asserted, so the block holds a partly received word.
+    base = coarse_source.next_index();
+    coarse_source.add_gap(base + SPLIT_WEIGHT_BEATS, 400);
+    weights = coarse_source.weights_accepted;
+    queue_weights(0, 0, WEIGHT_BEATS);
+    wait_weights(weights + SPLIT_WEIGHT_BEATS, 4 * WEIGHT_BEATS);
+    wait_cycles(20);
+    check(coarse_source.weights_accepted == weights + SPLIT_WEIGHT_BEATS,
+          "weight stream not held between the beats of a word");
+    core_reset();
+
+    // Reset between the two beats of a voxel word
+    program_job(0);
+    voxels = coarse_source.voxels_accepted;
+    base = coarse_source.next_index();
+    coarse_source.add_gap(base + WEIGHT_BEATS + SPLIT_VOXEL_BEATS, 400);
+    queue_weights(0, 0, WEIGHT_BEATS);
+    queue_coarse(0);
+    queue_skip(0);
+    wait_weights(coarse_source.weights_accepted + WEIGHT_BEATS, 4 * WEIGHT_BEATS);
+    start_job();
+    wait_running(voxels + SPLIT_VOXEL_BEATS - 1, 2000);
+    wait_cycles(20);
+    check(coarse_source.voxels_accepted == voxels + SPLIT_VOXEL_BEATS,
+          "coarse stream not held between the beats of a voxel word");
+    received = fine_sink.received;
+    core_reset();
+    wait_cycles(200);
+    check(fine_sink.received == received, "fine beats after rst_n with a word half received");
+
+    // Both streams from a fresh word after the reset
+    run_job(0);
   endtask
 
   // REGISTER PORT RESET RUN
