@@ -23,16 +23,20 @@ STAGE_KEY = python3 $(CURDIR)/scripts/stage_key.py
 REVIEWED_WARNINGS = STA-1111 STA-1212 EST-0027 Ignoring.blackbox.module Skipping.module STA-1140 RSZ-0020
 LOG_PROBLEMS = '\[ERROR\|\[WARNING\|^Warning:\|^Error'
 
-# The default goal builds both levels to GDS and the hand-off views.
+# The Python that has the klayout module, for the layout pictures and the
+# hand-off's GDS check
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
+# The default goal builds both levels to GDS, signs them off and writes the
+# hand-off views and power reports from the signed-off databases.
 .PHONY: all help
-all: build-tile build-dcv
-	$(MAKE) --no-print-directory handoff
+all: signoff
 
 help:
 	@echo "tile stages:  tile-synth tile-floorplan tile-place tile-report"
 	@echo "tile checks:  ci-tile-place tile-check-floorplan check-logs check-tests"
 	@echo "top stages:   dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final"
-	@echo "sign-off:     signoff (both levels from the RTL, the command and the own checks), handoff"
+	@echo "sign-off:     signoff (both levels from the RTL, the command, the own checks and the hand-off), handoff, power-reports"
 	@echo "own checks:   check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan"
 	@echo "cleaning:     clean-tile"
 
@@ -126,8 +130,8 @@ include flow/signoff.mk
 SIGNOFF_OUT = build/signoff
 TILE_CI_ODB = $(TILE_RESULTS)/3_3_place_gp.odb
 
-.PHONY: test test-model test-function test-power-checks test-sdc-guards test-early-tile test-early-dcv
-test: test-model test-sdc-guards test-function test-power-checks ci-tile-place test-early-tile test-early-dcv
+.PHONY: test test-model test-function test-power-checks test-sdc-guards test-handoff-check test-early-tile test-early-dcv
+test: test-model test-sdc-guards test-handoff-check test-function test-power-checks ci-tile-place test-early-tile test-early-dcv
 
 test-model:
 	cd model && python3 -m pytest -q
@@ -138,6 +142,10 @@ test-model:
 test-sdc-guards:
 	openroad -no_init -no_splash -exit tests/cases/sdc_guard/run.tcl
 	openroad -no_init -no_splash -exit tests/cases/stage_sdc/run.tcl
+
+# The hand-off's database and GDS checks on their bad inputs
+test-handoff-check:
+	tests/cases/handoff/run.sh
 
 test-function:
 	signoff run signoff/dcv.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function

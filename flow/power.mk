@@ -55,3 +55,38 @@ power-fail:
 	$(POWER_PYTHON) scripts/check_channels.py $(POWER_WORK)/bad/missing.odb $(POWER_TILE_ODB) \
 	  $(CHANNEL_CONFIGS); test $$? -eq 2
 	@echo "power ratios and channels failed on every bad input"
+
+# ==============================================================================
+# POWER REPORTS OF THE HAND-OFF
+# ==============================================================================
+# The three testbench runs of the power ratios on the final databases, at the
+# corner of sign-off's power check (typical, as signoff/dcv.toml names none),
+# written into the hand-off folder with the ratios and the clock-gating share.
+# The target exits with 1 when a figure misses its limit and with 2 when it
+# cannot run.
+POWER_REPORTS_CORNER ?= TT
+POWER_REPORTS_WORK ?= $(HANDOFF_WORK)/power
+POWER_REPORTS_ARGS = --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_SPEF) --top-odb $(POWER_TOP_ODB) \
+  --tile-netlist $(POWER_TILE_NETLIST) --tile-spef $(POWER_TILE_SPEF) --tile-odb $(POWER_TILE_ODB) \
+  --limits $(POWER_LIMITS) --corner $(POWER_REPORTS_CORNER) --min-flop-coverage $(POWER_FLOP_COVERAGE) \
+  --threads 2 $(addprefix --rtl ,$(POWER_RTL))
+
+.PHONY: power-reports power-reports-fail
+power-reports:
+	python3 scripts/power_reports.py $(POWER_REPORTS_ARGS) --signoff-report $(HANDOFF_DCV_REPORT) \
+	  --work $(POWER_REPORTS_WORK) --out $(HANDOFF)/power
+
+# The limits test judges the figures of the last power-reports run again
+# against limits that every plausible result breaks; the missing netlist must
+# stop the reports before they simulate.
+power-reports-fail:
+	@test -f $(POWER_REPORTS_WORK)/figures.json || (echo "No $(POWER_REPORTS_WORK)/figures.json: run power-reports first" && false)
+	mkdir -p $(POWER_REPORTS_WORK)/bad
+	python3 scripts/power_reports.py --figures $(POWER_REPORTS_WORK)/figures.json \
+	  --limits tests/cases/power/tight_limits.toml --out $(POWER_REPORTS_WORK)/bad/tight \
+	  > $(POWER_REPORTS_WORK)/bad/limits.log; test $$? -eq 1
+	grep -q '^idle_pct .* FAIL' $(POWER_REPORTS_WORK)/bad/limits.log
+	grep -q '^mask_pct .* FAIL' $(POWER_REPORTS_WORK)/bad/limits.log
+	python3 scripts/power_reports.py $(POWER_REPORTS_ARGS) --top-netlist $(POWER_REPORTS_WORK)/bad/missing.v \
+	  --work $(POWER_REPORTS_WORK)/bad --out $(POWER_REPORTS_WORK)/bad/missing; test $$? -eq 2
+	@echo "the power reports failed on every bad input"

@@ -56,17 +56,68 @@ build-tile:
 build-dcv:
 	$(call run-stages,dcv-$(DCV_VARIANT),dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final)
 
-# Netlist, SDC, parasitics, GDS, abstract and one Liberty model a corner, each
-# written in a session of its own
+# HAND-OFF
+# The views of both levels, written from the final databases only after each
+# has been compared with the one that its level's sign-off judged: a database
+# that sign-off read must have the digest in its report's inputs, and a
+# netlist or SPEF that it did not read stands with its level's database. The
+# top's views are written in sessions of their own, with their logs and
+# filtered constraints under HANDOFF_WORK; the power reports and the manifest
+# come last.
+HANDOFF_WORK ?= $(CURDIR)/build/handoff-work
+HANDOFF_DCV_REPORT = $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))/report.json
+HANDOFF_TILE_REPORT = $(SIGNOFF_OUT)/dcv_tile/report.json
+HANDOFF_RUN = WORK_HOME=$(HANDOFF_WORK)/flow NUM_CORES=2 run
+HANDOFF_DATABASES = --report dcv=$(HANDOFF_DCV_REPORT) --report dcv_tile=$(HANDOFF_TILE_REPORT) \
+  --file top_odb=$(DCV_FINAL).odb --file top_gds=$(DCV_FINAL).gds \
+  --file top_v=$(DCV_FINAL).v --file top_spef=$(DCV_FINAL).spef \
+  --file tile_odb=$(TILE_FINAL).odb --file tile_gds=$(TILE_FINAL).gds \
+  --file tile_v=$(TILE_FINAL).v --file tile_spef=$(TILE_FINAL).spef \
+  --file tile_lef=$(TILE_VIEWS)/dcv_tile.lef $(foreach corner,slow typical fast,\
+  --file tile_$(corner)_lib=$(TILE_VIEWS)/dcv_tile_$(corner).lib) \
+  --tied top_v=top_odb --tied top_spef=top_odb --tied tile_v=tile_odb --tied tile_spef=tile_odb \
+  --inform func_sdc=flow/sdc/dcv.func.sdc --inform shift_sdc=flow/sdc/dcv.shift.sdc
+
 handoff:
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_check.py $(HANDOFF_DATABASES) --json $(HANDOFF_WORK)/databases.json
+	$(PYTHON_EXE) scripts/handoff_gds.py $(DCV_FINAL).gds $(TILE_FINAL).gds > $(HANDOFF_WORK)/gds.log || \
+	  (cat $(HANDOFF_WORK)/gds.log && false)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(DCV_FINAL).v $(DCV_FINAL).spef $(DCV_FINAL).gds $(HANDOFF)/
-	cp flow/sdc/dcv.func.sdc flow/sdc/dcv.shift.sdc $(HANDOFF)/
+	cp $(DCV_FINAL).gds $(HANDOFF)/dcv.gds
+	cp $(TILE_FINAL).gds $(HANDOFF)/dcv_tile.gds
+	cp $(TILE_VIEWS)/dcv_tile.lef $(TILE_VIEWS)/dcv_tile_slow.lib $(TILE_VIEWS)/dcv_tile_typical.lib \
+	  $(TILE_VIEWS)/dcv_tile_fast.lib $(HANDOFF)/
+	cp $(DCV_FINAL).v $(HANDOFF)/dcv.v
+	cp $(TILE_FINAL).v $(HANDOFF)/dcv_tile.v
+	cp $(DCV_FINAL).spef $(HANDOFF)/dcv.spef
+	cp $(TILE_FINAL).spef $(HANDOFF)/dcv_tile.spef
+
+	$(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl VIEW_ODB=$(DCV_FINAL).odb \
+	  VIEW_NETLIST=$(HANDOFF_WORK)/dcv.v VIEW_PG_NETLIST=$(HANDOFF)/dcv.pg.v RUN_LOG_NAME_STEM=7_handoff_netlist
+	$(TILE_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl VIEW_ODB=$(TILE_FINAL).odb \
+	  VIEW_NETLIST=$(HANDOFF_WORK)/dcv_tile.v VIEW_PG_NETLIST=$(HANDOFF)/dcv_tile.pg.v RUN_LOG_NAME_STEM=7_handoff_netlist
+	cmp -s $(HANDOFF_WORK)/dcv.v $(DCV_FINAL).v || \
+	  (echo "$(DCV_FINAL).v is not the netlist of $(DCV_FINAL).odb" && false)
+	cmp -s $(HANDOFF_WORK)/dcv_tile.v $(TILE_FINAL).v || \
+	  (echo "$(TILE_FINAL).v is not the netlist of $(TILE_FINAL).odb" && false)
+
 	set -e; for corner in slow typical fast; do \
-	  $(DCV_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv/handoff.tcl VIEW_CORNER=$$corner \
-	    VIEW_ODB=$(DCV_FINAL).odb VIEW_SPEF=$(DCV_FINAL).spef VIEW_DIR=$(HANDOFF) \
+	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/dcv/handoff.tcl VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(DCV_FINAL).odb VIEW_SPEF=$(DCV_FINAL).spef VIEW_DIR=$(HANDOFF_WORK) \
 	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv.func.sdc RUN_LOG_NAME_STEM=7_handoff_$$corner; \
+	  cp $(HANDOFF_WORK)/dcv_$$corner.lib $(HANDOFF)/; \
 	done
+	cp $(HANDOFF_WORK)/dcv.lef $(HANDOFF)/
+	set -e; for mode in func shift; do \
+	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl VIEW_ODB=$(DCV_FINAL).odb \
+	    VIEW_SPEF=$(DCV_FINAL).spef VIEW_SDC=$(CURDIR)/flow/sdc/dcv.$$mode.sdc VIEW_OUT=$(HANDOFF)/dcv.$$mode.sdc \
+	    RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode; \
+	done
+
+	$(MAKE) --no-print-directory power-reports
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/databases.json $(HANDOFF_WORK)/gds.log
 
 signoff-tile:
 	signoff run signoff/dcv_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv_tile

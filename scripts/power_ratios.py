@@ -165,7 +165,7 @@ def libraries(corner):
     return [str(path) for path in cells] + [str(folder / f"{name}.lib") for name in ("fakeram_256x128", "fakeram_256x64")]
 
 
-def run_sta(arguments, activities, work):
+def run_sta(arguments, activities, work, script="power_ratios.tcl"):
     env = dict(os.environ)
     env.update({
         "POWER_LIBS": " ".join(libraries(arguments.corner)),
@@ -178,7 +178,7 @@ def run_sta(arguments, activities, work):
         "POWER_WORK": str(work),
     })
     log = work / "sta.log"
-    status = run_command(["sta", "-no_splash", "-exit", str(ROOT / "scripts/power_ratios.tcl")], log, 7200, env=env)
+    status = run_command(["sta", "-no_splash", "-exit", str(ROOT / "scripts" / script)], log, 7200, env=env)
     text = log.read_text()
     if status != 0 or "POWER DONE" not in text:
         errors = [line for line in text.splitlines() if line.startswith("Error")][:5]

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# The hand-off's database check must stop when a file's digest differs from
+# the one in its level's sign-off report, and when the report is missing. The
+# report here lists two small text files in place of databases: the top's as
+# judged and the tile's with the digest of other content. The GDS check must
+# fail on a tile whose layout moved in the top (moved_shape.py, with klayout).
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+cases=tests/cases/handoff
+failed=0
+
+output=$(python3 scripts/handoff_check.py --report dcv=$cases/report.json \
+  --file top_odb=$cases/top_final.txt --file tile_gds=$cases/tile_final.txt)
+status=$?
+if [[ $status -ne 1 ]] || ! grep -q "^FAIL tile_gds: $cases/tile_final.txt is not the file" <<< "$output" \
+   || grep -q "^FAIL top_odb" <<< "$output"; then
+  echo "changed digest: status $status, expected 1 with a failure of tile_gds alone"
+  echo "$output"
+  failed=1
+fi
+
+output=$(python3 scripts/handoff_check.py --report dcv=$cases/missing.json --file top_odb=$cases/top_final.txt)
+status=$?
+if [[ $status -ne 1 ]] || ! grep -q "^FAIL no sign-off report $cases/missing.json" <<< "$output"; then
+  echo "missing report: status $status, expected 1 with the missing report named"
+  echo "$output"
+  failed=1
+fi
+
+"${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module}" $cases/moved_shape.py || failed=1
+
+[[ $failed -eq 0 ]] || exit 1
+echo "hand-off database check: stops on a changed digest and on a missing report"
