@@ -70,6 +70,13 @@ scheme = "other"
 from = ["g_tile[*].u_tile.result_data"]
 reason = "a tile's result is a clk register inside the hardened tile (its Liberty view gives clk-to-result arcs), read by the clk result path: no crossing, but the search takes a macro's output as asynchronous"
 
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+reason = "with scan_en at 0 the scan inputs carry no function, so the SDC times only their hold in func: equiv proves each level's final netlist equal to its synthesized one, in which scan_in reaches only the tiles' unread scan_in pins, and the chains are timed in shift at 200 MHz"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
