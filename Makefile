@@ -120,6 +120,13 @@ include flow/power.mk
 include flow/scan.mk
 include flow/signoff.mk
 
+# CELL CENSUS
+# Placed cells of both final databases by the step that inserted them
+.PHONY: cell-census
+cell-census:
+	$(ODB_PYTHON) scripts/cell_census.py --level dcv_tile $(TILE_RESULTS)/6_final.odb 16 \
+	  --level dcv $(DCV_RESULTS)/6_final.odb 1
+
 # ==============================================================================
 # TESTS
 # ==============================================================================
