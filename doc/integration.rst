@@ -38,7 +38,7 @@ Clocks and resets
      - requirement
    * - ``clk``
      - SoC core PLL, 1.0 GHz
-     - enters on the south edge, with at most 600 ps of insertion inside the block (budget of the specification)
+     - south edge at x = 184.9 um; the block's tree takes at most 476.4 ps from the pin to a flop or SRAM clock pin at SS (budget 600 ps), with 101.2 ps of skew over all sinks, 1.2 ps over the 100 ps target because of one flop (see Known limitations)
    * - ``cfg_clk``
      - SoC peripheral clock, 200 MHz
      - asynchronous to ``clk``, south edge
@@ -52,16 +52,128 @@ Clocks and resets
      - SoC test controller
      - 0 in functional operation, 1 in scan shift with both clocks at 200 MHz
 
-After ``rst_n`` the weights must be sent again before the next START. The register master should not write CONTROL while it resets the core, because a START in flight at that moment can be repeated after the reset.
+``rst_n`` aborts a job, clears the registers and the stream buffers and leaves the weight memory undefined, so the weights must be sent again before the next START. The register master should not write CONTROL while it resets the core, because a START in flight at that moment can be repeated after the reset. ``cfg_rst_n`` resets only the register port. Both resets are taken through the block's own synchronizers into the other clock, so the SoC needs no reset sequencing between them beyond the minimum lengths.
+
+Pins
+----
+
+All signal pins are on M5, within the 45 um strip between the two SRAM columns (x = 162.3 to 207.4 um). The supply enters on the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``coarse_*`` and ``skip_*``, each group in bit order
+   * - south, at the centre
+     - ``clk``, with 4.3 um kept free on either side for its trunk
+   * - south, west of ``clk``
+     - ``cfg_clk``, ``cfg_rst_n``, ``reg_*``, ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - south, east of ``clk``
+     - ``fine_*`` in bit order, ``rst_n``, ``scan_en``
+
+Port timing
+-----------
+
+Port budgets are the SoC's side of each path, counted from the mean clock arrival at the block's registers, and are given in ``flow/sdc/dcv.func.sdc`` and ``flow/sdc/dcv.shift.sdc``. Each port is driven by a BUFx4 and loads 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` (``clk`` 1.0 GHz, ``cfg_clk`` 200 MHz)
+     - ``shift`` (both 200 MHz)
+   * - ``coarse_*``
+     - 450 ps in and out
+     - 450 ps
+   * - ``skip_*``
+     - 500 ps
+     - 500 ps
+   * - ``fine_*``
+     - 400 ps
+     - 400 ps
+   * - ``rst_n``
+     - 450 ps
+     - 450 ps
+   * - ``reg_*``, ``cfg_rst_n``
+     - 2.0 ns in, 2.25 ns out, on ``cfg_clk``
+     - the same
+   * - ``scan_in``
+     - hold only (no function with ``scan_en`` at 0)
+     - 2.0 ns
+   * - ``scan_out``
+     - 400 ps
+     - 2.0 ns
+
+The repository's SDC files set each budget against the mean clock arrival at the block's registers through a helper of the sign-off tool (``at_mean_arrival``). The hand-off's SDC files are the same constraints as read on the final database, with each budget's reference written out, and the Liberty models carry the same budgets as the arcs' setup and hold values.
 
 Power
 -----
 
-The block has one supply, VDD and VSS at 0.63 V in the SS corner, fed from the SoC's bump array over the block: each rail's bumps lie on a 50 um grid, and each bump reaches the block's M9 straps through a 16 um pad. The block's IR budget is 2.5% at the top level and 0.5% inside each tile, so the SoC's own drop to the bumps is outside it. M8 and M9 carry the block's mesh, and the SoC must not route over the block on those layers.
+The block has one supply, VDD and VSS at 0.63 V in the SS corner (0.7 V typical), fed from the SoC's bump array over the block. Each rail's bumps lie on a 50 um grid, VSS half a pitch from VDD in both directions, and each bump reaches the M9 straps under its 16 um pad at the pad's lower edge, centre and upper edge (378 feed points on VDD and 336 on VSS). The IR figures below assume exactly this pattern, with ideal supplies at the bumps. The block's budget is 2.5% at the top level and 0.5% inside each tile, so the SoC's own drop to the bumps is outside it. M8 and M9 carry the block's mesh, and the SoC must not route over the block on those layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode (typical corner, activity of the named testbench run)
+     - power
+     - of which standard cells
+   * - full load, sustained 16 x 8 x 8 workload (``workload``)
+     - 568.4 mW
+     - 519.3 mW
+   * - idle, clocks running and streams empty (``idle``)
+     - 69.6 mW
+     - 20.6 mW
+   * - half-masked 8-channel layer (``mask``)
+     - 186.6 mW
+     - 137.5 mW
+
+These figures come from the hand-off's power reports. Register, clock-gate, SRAM and port activity is taken from the RTL simulation of each run, and the timer spreads it through the combinational logic. Sign-off's own power check gives 253.2 mW at full load, from a gate-level simulation of the top in which each tile counts at the figure of its own gate-level run (10.89 mW). The two differ mostly in the tiles' multiplier logic, where the spread activity is higher than the simulated one, so the SoC should budget the higher figure until a gate-level run of the whole block is made. The SRAM power in both is the kit's fakeram Liberty view plus the specification's 1.5 mW for each 256x128 macro and 0.8 mW for each 256x64, so every figure that includes the macros is an estimate.
+
+Static IR drop at full load is 1.29% on VDD and 1.35% on VSS, with sign-off's power figure spread over the layout.
 
 Layout
 ------
 
-The outline is a rectangle about 1.2 times taller than wide. The input streams' pins are on the north edge and all other pins on the south edge, within the width of the central spine. Signals route on M1 to M7 inside the block.
+The die is 369.8 x 436.3 um. Signals route on M2 to M7 inside the block, tiles on M2 to M5 under the top's M6 and M7 routes. The SoC must keep its own routes off the block on M1 to M9.
 
-The hand-off views are built by ``make`` (``make handoff``) from the top's final database into ``build/handoff``: GDS, netlist, SPEF, the LEF abstract, a Liberty timing model for each of the slow, typical and fast corners (each written in a session of its own), and the SDC of each mode. The block is not signed off yet: see the README for the state of the layout and the run that the views come from.
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` from the databases that sign-off judged, and stops if a database differs from them. ``MANIFEST`` there lists each file with its SHA-256, the database it came from and the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents and use
+   * - ``dcv.gds``
+     - the top's layout with the tile's layout in it; the SRAM cells are empty, as the kit's fakeram macros have no layout
+   * - ``dcv_tile.gds``
+     - the tile's layout alone
+   * - ``dcv.lef``, ``dcv_tile.lef``
+     - abstracts for placement and routing at the next level, with pins and obstructions on every layer the block uses
+   * - ``dcv_slow.lib``, ``dcv_typical.lib``, ``dcv_fast.lib``
+     - timing models of the block at SS, TT and FF, written from the functional constraints without the input driver, with the block's clock insertion inside the arcs from ``clk``; the tile's models (``dcv_tile_*.lib``) are those the top was timed with
+   * - ``dcv.v``, ``dcv_tile.v``
+     - the final netlists; ``dcv.v`` instantiates ``dcv_tile`` sixteen times and the SRAM macros by their kit names
+   * - ``dcv.pg.v``, ``dcv_tile.pg.v``
+     - the same netlists with VDD and VSS on every cell, for supply-aware simulation and LVS at the next level
+   * - ``dcv.spef``, ``dcv_tile.spef``
+     - parasitics of each level; the kit has one RC set, so one file serves every corner
+   * - ``dcv.func.sdc``, ``dcv.shift.sdc``
+     - the two modes' constraints as read on the final database, with every budget resolved against a register pin of this layout, so they hold for this database only
+   * - ``power/``
+     - the power reports of the three testbench runs and their summary (see Power)
+   * - ``MANIFEST.txt``
+     - each file with its SHA-256, its source database and the commit, and the notes on what the views leave out
+
+Known limitations
+-----------------
+
+- The SRAMs are the kit's abstract fakeram models, with a typical timing view only (derated by 10% at SS and FF) and no layout, so every path through a macro and the macro power are estimates.
+- Sign-off's DRC check covers a sample of the layout's windows (326 of 1,628 of the top's and 36 of 77 of the tile's), not the whole die.
+- The tile's timing model holds one setup and hold value per input, measured with an ideal edge and without the derates, so the top's view of a tile input is up to 66 ps optimistic in setup; flat timing, which the block's own checks run, keeps at least 184 ps of setup slack on every tile input (``runs/tile_views.rst``).
+- The block's clock skew is 101.2 ps at SS against a target of 100 ps: one result-path flop, ``u_result_path/drain_write_address[7]``, sits behind a clock-slew buffer of its own and arrives 17.6 ps after every other sink. The other sinks span 83.5 ps.
+- IR drop is static, with the bump pattern above, on sign-off's power figure.

@@ -236,3 +236,13 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router); drc PASS on 36 of 77 and 326 of 1,628 windows
      - as the fourth tile run and the seventh top run
      - dcv_route.rst
+   * - tile and top (clean build)
+     - cbcb351 (make signoff in a fresh clone, empty build/)
+     - GDS and sign-off of both levels (SIGNOFF PASS dcv_tile, 28 checks; SIGNOFF FAIL dcv on crossings alone, mended in the configuration at 5d2297b), own checks (flat skew 101.2 ps misses)
+     - tile +42.4, top +3.3 (sign-off); flat +24.3
+     - 0
+     - tile +15.6, top +6.9 (sign-off); flat +1.2
+     - 0
+     - 0 (router); drc PASS on 36 of 77 and 326 of 1,628 windows
+     - 4,756.4 um2 of the top's own cells
+     - clean_build.rst

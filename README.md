@@ -2,46 +2,48 @@
 
 Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-volume decoder. Each job is one stride-two 3x3x3 transposed convolution from 32 INT8 input channels to 16 INT8 output channels, with per-channel requantization, a saturating skip add and ReLU, bit-exact against the Python model in `model/`. Sixteen identical tiles, one per output channel, each run a 32-lane dot product into 16 strip accumulators. A central spine holds the twelve SRAM macros, the stream loaders, the phase scheduler, the fan-out registers and a four-phase register port on its own clock. The block is built for ASAP7 at 1.0 GHz in the SS corner, about 430,000 placed cells.
 
-![Routed tile with its outline at 54% (fourth run), drawn from its GDS](runs/dcv_tile_route_util54.png)
+![Routed top of the clean build at commit cbcb351, drawn from its GDS by scripts/layout_image.py](runs/dcv_release.png)
 
-Both levels are **signed off**: `SIGNOFF PASS dcv_tile` (27 checks) and `SIGNOFF PASS dcv` (30 checks, among them slack at +10.0 ps setup and +7.4 ps hold over every mode and corner, electrical, clocks, IR, DRC, routing and LVS), on the tile with its outline derived at 54%, which ends at 59.3% utilization against 58 +- 3. The tile comes from `make build-tile` at commit c50dc82 and its recording sign-off (`runs/tile_route.rst`, fourth run); the top from `make build-dcv` at commit 7de3815, every stage from synthesis through its threshold-flavour ECO to GDS, then `make handoff`, its recording sign-off and `make own-checks`, all of which pass (`runs/dcv_route.rst`, seventh run). `make signoff` at commit 4dbcb86, on that build with every stage of both levels kept by its key, then signed off both levels with their recorded figures judged (`record`) and passed every own check (eighth run). The RTL is frozen at commit 8d51b01 (see the specification's section on RTL freeze).
-
-![Routed top on the tile at 54% (seventh run), drawn from its GDS](runs/dcv_route_util54.png)
+Both levels were rebuilt from the RTL to GDS in one clean build: `make signoff` in a fresh clone of commit cbcb351 with an empty `build/`, 5 h 12 min on 15 cores (`runs/clean_build.rst`). The tile signed off there (`SIGNOFF PASS dcv_tile`, 28 checks). The top's sign-off failed on one check, `crossings`, because the new setup false path on `scan_in` made the scan inputs count as asynchronous; with that crossing listed in the configuration, the release run of sign-off on the same databases gave the verdict recorded in `doc/release.rst`. One own check misses: the flat clock skew is 101.2 ps against 100 ps, because of a single flop behind a clock-slew buffer (`signoff/pending`). **The block is therefore not signed off for release.** Every other own check passes. The RTL is frozen at commit 8d51b01.
 
 ## Targets
 
-Figures from the runs named in `runs/runs.rst`.
+Measured on the clean build at commit cbcb351 (`runs/clean_build.rst`), unless a row names another run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| function | bit-exact against the model | 12 of 12 testbench runs pass, power-intent checks pass | `signoff run --only bench`, `tb/run_power.sh` |
+| function | bit-exact against the model | 12 of 12 testbench runs pass, power-intent checks pass | sign-off `bench`, `tb/run_power.sh` |
 | sustained throughput, 16 x 8 x 8 | at most 28,672 cycles | 28,199 cycles | testbench `workload` |
-| sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` |
-| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `runs/function.rst` |
-| clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | +42.4 ps setup at SS, +15.6 ps hold at FF, routed, extracted | `runs/tile_route.rst`, fourth run (SIGNOFF PASS) |
-| clock, top | 1.0 ns at SS | setup +10.0 ps and hold +7.4 ps at sign-off in every mode and corner, routed, extracted, tiles by their Liberty views (SIGNOFF PASS, seventh and eighth runs, `build/signoff/dcv`); flat, tiles by their netlists and parasitics: `func` +21.7 ps setup at SS, +5.4 ps hold at FF | `runs/dcv_route.rst` |
-| cells a tile | about 26,000 | 25,765 synthesized, 29,136 routed without fill | `runs/tile_route.rst` |
-| tile utilization | 58% | outline derived at 54% (53.9% at the floorplan), 59.3% on the final database | `make check-channels` |
-| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat (final top of the seventh run, final tile) | `make check-gating` |
-| SLVT share | at most 35% of cells | 26.75%, flat (final top of the seventh run, final tile) | `make check-vt` |
-| clock insertion, flat | at most 600 ps at SS | 457.9 ps at most, routed top of the seventh run | `make flat-clock` |
-| clock skew, flat | under 100 ps | 68.8 ps, routed top of the seventh run | `make flat-clock` |
-| idle power | at most 15% of full load | 7.5% on the routed top of the seventh run and the routed tile | `make power-ratios` |
-| half-masked layer power | at most 62% of full load | 36.1% on the same; the top's share of full load 14.9% | `make power-ratios` |
-| static IR drop | 2.5% top, 0.5% tile | tile 0.17%; top 1.53% on VDD and 1.22% on VSS (sign-off `ir`, seventh run) | sign-off `ir` |
+| sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` (`runs/function.rst`) |
+| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | sign-off `coverage` |
+| clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +42.4 ps, hold +15.6 ps over both modes and three corners | sign-off `slack` |
+| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +3.3 ps, hold +6.9 ps over both modes and three corners, tiles by their timing models; flat with the tile netlists: `func` +24.3 ps setup at SS, +1.2 ps hold at FF | sign-off `slack`, `make flat-timing` |
+| outline, tile | at most 6,700 um2 | 6,512.7 um2 (64.152 x 101.520 um) | sign-off `goals` |
+| outline, top | at most 165,000 um2 | 161,347.6 um2 (369.792 x 436.320 um) | sign-off `goals` |
+| tile utilization | 58 +- 3% | 59.3% on the final database (outline derived at 54%) | `make check-channels` |
+| cells | about 26,000 a tile and 14,000 of the top's own, 430,000 placed; synthesized at most 52,000 and 28,000 | 25,765 a tile and 17,859 of the top's own synthesized; 502,384 placed over both levels without taps (530,906 with them) | sign-off `size`, `scripts/cell_census.py` |
+| flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat | `make check-gating` |
+| SLVT share | at most 35% of cells | 26.72%, flat | `make check-vt` |
+| clock insertion, flat | at most 600 ps at SS | 476.4 ps at most | `make flat-clock` |
+| clock skew, flat | under 100 ps | **101.2 ps, misses** (83.5 ps without one flop behind a clock-slew buffer, `signoff/pending`) | `make flat-clock` |
+| idle power | at most 15% of full load | 7.4% at SS (4.0% at TT in the hand-off's reports) | `make power-ratios` |
+| half-masked layer power | at most 62% of full load | 36.1% at SS (32.8% at TT); the top's share of full load 14.9% | `make power-ratios` |
+| static IR drop | 2.5% top, 0.5% tile | top 1.29% on VDD and 1.35% on VSS; tile 0.17% | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 8.64 um between rows, 8.42 to 8.86 um between columns | `make check-channels` |
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, the tile from RTL to GDS at its planned utilization and its views (SIGNOFF PASS), the top from synthesis to a routed GDS with no router violation and a scripted threshold-flavour ECO that moves no wire (SIGNOFF PASS, seventh run), flat timing in both modes at SS and FF, flat clock insertion and skew, the power ratios, IR drop, tile utilization and channels, the own checks of the targets that sign-off does not measure, stage keys that keep a build's stages whose inputs are unchanged, the check of the flow's written SDC, and CI. The hand-off views in `build/handoff` of that build were written by `make handoff`.
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, both levels from RTL to GDS in one clean build, the tile's sign-off, every own check but the clock skew, the hand-off views with their manifest and power reports, the integration notes and CI.
 
-Open (none is on a pending list):
+Open (the first is listed in `signoff/pending`):
 
-- the sign-off's `drc` check ran on 326 of the top's 1,628 windows and 36 of the tile's 77, the windows that its seed draws;
-- hold margin at FF is +7.4 ps at sign-off and +5.4 ps flat;
-- the six surviving mutants of the sign-off draw (`runs/function.rst`).
-
-The size estimates are 26,000 cells a tile and 14,000 of the top's own (about 430,000 placed); the limit files hold the specification's ceilings on the synthesized count, twice each estimate (52,000 and 28,000), because synthesis settings alone move the count by about half.
+- The flat clock skew, 101.2 ps against 100 ps at SS: `u_result_path/drain_write_address[7]` sits behind a clock-slew buffer of its own and arrives 17.6 ps after every other sink, which span 83.5 ps. The next run should have the tree stage's slew fix drive a group of sinks or upsize the leaf's driver.
+- Sign-off's `drc` check ran on 326 of 1,628 of the top's windows and 36 of the tile's 77, the windows that its seed draws.
+- Hold margin at FF is +6.9 ps at the top's sign-off and +1.2 ps flat.
+- The six surviving mutants of the sign-off draw have no test that sees them; each row of `runs/function.rst` says why.
+- The tile's timing model is up to 66 ps optimistic in setup at the tile inputs, because each input's check is written at an ideal edge and without derates; flat timing covers it (`runs/tile_views.rst`), and the view script's fix is not applied.
+- Hold buffers are 13.8% of the placed cells without taps over both levels; a 10 ps margin would remove about half of them and awaits a run of both levels (`runs/hold_buffers.rst`).
+- The hand-off's power reports give 568.4 mW at full load at TT, about 2.2 times sign-off's 253.2 mW, because the timer spreads register activity through the tiles' logic where sign-off counts each tile at its own gate-level figure. Sign-off's IR drop rests on the lower figure.
 
 ## Use
 
@@ -51,15 +53,15 @@ The test command, which CI runs:
 make test
 ```
 
-It runs the model's self-tests, the tests of the constraints' guard on crossing exceptions and of the check of the flow's written SDC, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
+It runs the model's self-tests, the tests of the constraints' guard on crossing exceptions, of the check of the flow's written SDC and of the hand-off's database check, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
-Sign-off of both levels from a clean checkout, to GDS, with the hand-off views and the project's own checks (about 6 hours and a half on 15 cores: the top's stages from synthesis to GDS took 3 h 12 min at commit 7de3815, and its sign-off with the own checks beside it 75 minutes at commit 4dbcb86, `runs/dcv_route.rst`):
+Sign-off of both levels from a clean checkout, to GDS, with the project's own checks, the hand-off views and the power reports (5 h 12 min on 15 cores at commit cbcb351, `runs/clean_build.rst`; `make` alone does the same):
 
 ```
 make signoff
 ```
 
-`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make` alone builds both levels and the hand-off views in `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC). The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
+`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make handoff` writes the views of both levels into `build/handoff/` (GDS, LEF, Liberty for each corner, netlists with and without supplies, SPEF, SDC, power reports and `MANIFEST.txt`), and stops when a final database differs from the one that its level's sign-off judged. The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
 
 ```
 make tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views
