@@ -149,7 +149,7 @@ The crossings check takes an input with a false path as asynchronous, so the new
 - IR drop 1.29% on VDD and 1.35% on VSS, 253.2 mW at TT, 781,157 um of wire, ``drc`` 0 violations on 326 of the 1,628 windows, ``lvs``, ``routing``, ``electrical`` and ``clocks`` pass.
 - 4,756.4 um2 of the top's own cells, 17,859 synthesized.
 
-A release run of the top (``signoff run signoff/dcv.toml --release -j 8``) on the same databases, from the checkout at commit 5d2297b with the crossing listed, started at 22:08 beside this sign-off; its outcome is in the release note (``doc/release.rst``).
+A release run of the top (``signoff run signoff/dcv.toml --release -j 8``) on the same databases, from the checkout at commit 5d2297b with the crossing listed, ran from 22:08 to 23:32 beside this sign-off: **SIGNOFF PASS dcv**, 30 checks passed (frozen, antenna, rebuilt and faults not applicable), ``crossings`` 8 of 8 and ``record`` 22 of 22 among them, with the figures above.
 
 A recording run on the same databases (``--record --only bench,size,placement,routing,power,timing -j 3``, 21:51 to 22:24) wrote the top's figures into ``runs/signoff.csv``: setup, hold, wire length, cell area and power moved, each within the 2% that ``record`` allows.
 

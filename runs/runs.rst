@@ -238,7 +238,7 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - dcv_route.rst
    * - tile and top (clean build)
      - cbcb351 (make signoff in a fresh clone, empty build/)
-     - GDS and sign-off of both levels (SIGNOFF PASS dcv_tile, 28 checks; SIGNOFF FAIL dcv on crossings alone, mended in the configuration at 5d2297b), own checks (flat skew 101.2 ps misses)
+     - GDS and sign-off of both levels (SIGNOFF PASS dcv_tile, 28 checks; SIGNOFF FAIL dcv on crossings alone; with the crossing listed at 5d2297b, SIGNOFF PASS dcv in the release run, as for the tile), own checks (flat skew 101.2 ps misses)
      - tile +42.4, top +3.3 (sign-off); flat +24.3
      - 0
      - tile +15.6, top +6.9 (sign-off); flat +1.2

@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed top of the clean build at commit cbcb351, drawn from its GDS by scripts/layout_image.py](runs/dcv_release.png)
 
-Both levels were rebuilt from the RTL to GDS in one clean build: `make signoff` in a fresh clone of commit cbcb351 with an empty `build/`, 5 h 12 min on 15 cores (`runs/clean_build.rst`). The tile signed off there (`SIGNOFF PASS dcv_tile`, 28 checks). The top's sign-off failed on one check, `crossings`, because the new setup false path on `scan_in` made the scan inputs count as asynchronous; with that crossing listed in the configuration, the release run of sign-off on the same databases gave the verdict recorded in `doc/release.rst`. One own check misses: the flat clock skew is 101.2 ps against 100 ps, because of a single flop behind a clock-slew buffer (`signoff/pending`). **The block is therefore not signed off for release.** Every other own check passes. The RTL is frozen at commit 8d51b01.
+Both levels were rebuilt from the RTL to GDS in one clean build: `make signoff` in a fresh clone of commit cbcb351 with an empty `build/`, 5 h 12 min on 15 cores (`runs/clean_build.rst`). The tile signed off there (`SIGNOFF PASS dcv_tile`, 28 checks). The top's sign-off failed on one check, `crossings`, because the new setup false path on `scan_in` made the scan inputs count as asynchronous; with that crossing listed in the configuration, the release run of sign-off on the same databases (`signoff run --release`, commit 5d2297b) gave `SIGNOFF PASS dcv` (30 checks), and the tile's release run `SIGNOFF PASS dcv_tile` (`doc/release.rst`). One own check misses: the flat clock skew is 101.2 ps against 100 ps, because of a single flop behind a clock-slew buffer (`signoff/pending`). **The block is therefore not signed off for release.** Every other own check passes. The RTL is frozen at commit 8d51b01.
 
 ## Targets
 
