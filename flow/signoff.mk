@@ -7,6 +7,10 @@
 # measure, and then writes the hand-off views. Every step runs even when an
 # earlier check fails, and the target then fails.
 SIGNOFF_CORES = 8
+# make signoff judges both levels against the release bars, so that the clean
+# build that it makes is the release's own verdict; nothing may then be open.
+# SIGNOFF_FLAGS= gives the judged run alone.
+SIGNOFF_FLAGS ?= --release
 HANDOFF = $(CURDIR)/build/handoff
 DCV_FINAL = $(DCV_RESULTS)/6_final
 TILE_FINAL = $(TILE_RESULTS)/6_final
@@ -120,10 +124,10 @@ handoff:
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/databases.json $(HANDOFF_WORK)/gds.log
 
 signoff-tile:
-	signoff run signoff/dcv_tile.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv_tile
+	signoff run signoff/dcv_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv_tile
 
 signoff-dcv:
-	signoff run signoff/dcv.toml -D variant=$(DCV_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))
+	signoff run signoff/dcv.toml $(SIGNOFF_FLAGS) -D variant=$(DCV_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))
 
 # The own checks on the final databases of both levels
 own-checks:

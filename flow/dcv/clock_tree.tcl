@@ -78,7 +78,7 @@ utl::info FLW 942 [format "Spine delay: %d buffers, spine registers at %.1f ps a
 # the centre of its slow sinks. The placement estimate read 96 ps where the
 # routed third run had 120 ps at SS, so the bound here is DCV_CTS_CLOCK_SLEW.
 source $::env(DCV_SCRIPTS)/clock_slew.tcl
-clock_slew_repair $::env(DCV_CTS_CLOCK_SLEW) BUFx12f_ASAP7_75t_SL
+clock_slew_repair $::env(DCV_CTS_CLOCK_SLEW) BUFx12f_ASAP7_75t_SL 1
 estimate_parasitics -placement
 clock_slew_worst
 
