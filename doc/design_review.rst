@@ -46,12 +46,12 @@ The plan was reviewed against the requirements before any design work, and again
      - The top's tree ends at the tile pins and spine sinks, about 250 ps before the tile flops, giving 200 ps of skew and hold misses on about 5,000 row-register paths at FF.
      - serious
      - The top's own sinks are balanced to the tile flops' arrival.
-     - ``make flat-clock`` on the clean build at commit cbcb351: tile flops 375.3 to 413.2 ps, top flops 396.7 to 476.4 ps, SRAM pins 412.8 to 434.9 ps, skew 101.2 ps, which misses the 100 ps target because of one top flop behind a clock-slew buffer (83.5 ps without it, ``signoff/pending``); ``make flat-timing`` passes in both modes at SS and FF, sign-off hold +6.9 ps (``runs/clean_build.rst``). On the third run before its ECO, hold at FF was -3.4 ps at 17 endpoints. The balance is made in ``flow/dcv/clock_tree.tcl``
+     - ``make flat-clock`` on the release build at commit f250bc3: tile flops 375.0 to 410.1 ps, top flops 394.7 to 460.5 ps, SRAM pins 414.9 to 436.9 ps, skew 85.5 ps against the 100 ps target; ``make flat-timing`` passes in both modes at SS and FF, sign-off hold +7.3 ps (``runs/release_build.rst``). The clean build at commit cbcb351 had 101.2 ps, from one top flop behind a clock-slew buffer of its own, which the tree stage no longer makes (``runs/clean_build.rst``). On the third run before its ECO, hold at FF was -3.4 ps at 17 endpoints. The balance is made in ``flow/dcv/clock_tree.tcl``
    * - DR-8
      - 510 um from the south pin to a north outer tile costs 545 to 620 ps with optimal repeaters and 750 ps with the platform's clock wire estimate, against a 600 ps bound.
      - serious
      - A hand-built trunk and H-tree with large buffers, 330 ps to the tile pins and 250 ps inside. The router would not hold the trunk to M6 and M7 alone (``runs/dcv_route.rst``).
-     - ``make flat-clock`` at SS on the clean build at commit cbcb351: insertion at most 476.4 ps against 600 (``runs/clean_build.rst``); 484.2 ps on the earlier clean run, 491.1 ps on the fourth run and 481.0 ps on the third (``runs/dcv_route.rst``)
+     - ``make flat-clock`` at SS on the release build at commit f250bc3: insertion at most 460.5 ps against 600 (``runs/release_build.rst``); 476.4 ps on the clean build at commit cbcb351, 484.2 ps on the earlier clean run, 491.1 ps on the fourth run and 481.0 ps on the third (``runs/dcv_route.rst``)
    * - DR-9
      - Enable flops on the ungated clock beside the gates arrive 65 to 75 ps early and take most of the skew budget, and one enable flop per gate leaves 3 to 6% of a tile's flops ungated.
      - moderate

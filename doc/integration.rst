@@ -38,7 +38,7 @@ Clocks and resets
      - requirement
    * - ``clk``
      - SoC core PLL, 1.0 GHz
-     - south edge at x = 184.9 um; the block's tree takes at most 476.4 ps from the pin to a flop or SRAM clock pin at SS (budget 600 ps), with 101.2 ps of skew over all sinks, 1.2 ps over the 100 ps target because of one flop (see Known limitations)
+     - south edge at x = 184.9 um; the block's tree takes at most 460.5 ps from the pin to a flop or SRAM clock pin at SS (budget 600 ps), with 85.5 ps of skew over all sinks (target under 100 ps)
    * - ``cfg_clk``
      - SoC peripheral clock, 200 MHz
      - asynchronous to ``clk``, south edge
@@ -120,18 +120,18 @@ The block has one supply, VDD and VSS at 0.63 V in the SS corner (0.7 V typical)
      - power
      - of which standard cells
    * - full load, sustained 16 x 8 x 8 workload (``workload``)
-     - 568.4 mW
-     - 519.3 mW
+     - 568.2 mW
+     - 519.1 mW
    * - idle, clocks running and streams empty (``idle``)
      - 69.6 mW
      - 20.6 mW
    * - half-masked 8-channel layer (``mask``)
-     - 186.6 mW
-     - 137.5 mW
+     - 186.5 mW
+     - 137.4 mW
 
-These figures come from the hand-off's power reports. Register, clock-gate, SRAM and port activity is taken from the RTL simulation of each run, and the timer spreads it through the combinational logic. Sign-off's own power check gives 253.2 mW at full load, from a gate-level simulation of the top in which each tile counts at the figure of its own gate-level run (10.89 mW). The two differ mostly in the tiles' multiplier logic, where the spread activity is higher than the simulated one, so the SoC should budget the higher figure until a gate-level run of the whole block is made. The SRAM power in both is the kit's fakeram Liberty view plus the specification's 1.5 mW for each 256x128 macro and 0.8 mW for each 256x64, so every figure that includes the macros is an estimate.
+These figures come from the hand-off's power reports of the release build at commit f250bc3. Register, clock-gate, SRAM and port activity is taken from the RTL simulation of each run, and the timer spreads it through the combinational logic. Sign-off's own power check gives 253.0 mW at full load, from a gate-level simulation of the top in which each tile counts at the figure of its own gate-level run (10.89 mW). The two differ mostly in the tiles' multiplier logic, where the spread activity is higher than the simulated one, so the SoC should budget the higher figure until a gate-level run of the whole block is made. The SRAM power in both is the kit's fakeram Liberty view plus the specification's 1.5 mW for each 256x128 macro and 0.8 mW for each 256x64, so every figure that includes the macros is an estimate.
 
-Static IR drop at full load is 1.29% on VDD and 1.35% on VSS, with sign-off's power figure spread over the layout.
+Static IR drop at full load is 1.28% on VDD and 1.35% on VSS (release build at commit f250bc3), with sign-off's power figure spread over the layout.
 
 Layout
 ------
@@ -175,5 +175,4 @@ Known limitations
 - The SRAMs are the kit's abstract fakeram models, with a typical timing view only (derated by 10% at SS and FF) and no layout, so every path through a macro and the macro power are estimates.
 - Sign-off's DRC check covers a sample of the layout's windows (326 of 1,628 of the top's and 36 of 77 of the tile's), not the whole die.
 - The tile's timing model holds one setup and hold value per input, measured with an ideal edge and without the derates, so the top's view of a tile input is up to 66 ps optimistic in setup; flat timing, which the block's own checks run, keeps at least 184 ps of setup slack on every tile input (``runs/tile_views.rst``).
-- The block's clock skew is 101.2 ps at SS against a target of 100 ps: one result-path flop, ``u_result_path/drain_write_address[7]``, sits behind a clock-slew buffer of its own and arrives 17.6 ps after every other sink. The other sinks span 83.5 ps.
 - IR drop is static, with the bump pattern above, on sign-off's power figure.

@@ -2,13 +2,13 @@
 
 Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-volume decoder. Each job is one stride-two 3x3x3 transposed convolution from 32 INT8 input channels to 16 INT8 output channels, with per-channel requantization, a saturating skip add and ReLU, bit-exact against the Python model in `model/`. Sixteen identical tiles, one per output channel, each run a 32-lane dot product into 16 strip accumulators. A central spine holds the twelve SRAM macros, the stream loaders, the phase scheduler, the fan-out registers and a four-phase register port on its own clock. The block is built for ASAP7 at 1.0 GHz in the SS corner, about 430,000 placed cells.
 
-![Routed top of the clean build at commit cbcb351, drawn from its GDS by scripts/layout_image.py](runs/dcv_release.png)
+![Routed top of the release build at commit f250bc3, drawn from its GDS by scripts/layout_image.py](runs/dcv_release.png)
 
-Both levels were rebuilt from the RTL to GDS in one clean build: `make signoff` in a fresh clone of commit cbcb351 with an empty `build/`, 5 h 12 min on 15 cores (`runs/clean_build.rst`). The tile signed off there (`SIGNOFF PASS dcv_tile`, 28 checks). The top's sign-off failed on one check, `crossings`, because the new setup false path on `scan_in` made the scan inputs count as asynchronous; with that crossing listed in the configuration, the release run of sign-off on the same databases (`signoff run --release`, commit 5d2297b) gave `SIGNOFF PASS dcv` (30 checks), and the tile's release run `SIGNOFF PASS dcv_tile` (`doc/release.rst`). One own check misses: the flat clock skew is 101.2 ps against 100 ps, because of a single flop behind a clock-slew buffer (`signoff/pending`). **The block is therefore not signed off for release.** Every other own check passes. The RTL is frozen at commit 8d51b01.
+Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases; against the figures committed at f250bc3 every one is within the 2% that `record` allows (`runs/release_build.rst`). The RTL is frozen at commit 8d51b01.
 
 ## Targets
 
-Measured on the clean build at commit cbcb351 (`runs/clean_build.rst`), unless a row names another run.
+Measured on the release build at commit f250bc3 (`runs/release_build.rst`), unless a row names another run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -17,33 +17,32 @@ Measured on the clean build at commit cbcb351 (`runs/clean_build.rst`), unless a
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` (`runs/function.rst`) |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | sign-off `coverage` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +42.4 ps, hold +15.6 ps over both modes and three corners | sign-off `slack` |
-| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +3.3 ps, hold +6.9 ps over both modes and three corners, tiles by their timing models; flat with the tile netlists: `func` +24.3 ps setup at SS, +1.2 ps hold at FF | sign-off `slack`, `make flat-timing` |
+| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +4.2 ps, hold +7.3 ps over both modes and three corners, tiles by their timing models; flat with the tile netlists: `func` +25.7 ps setup at SS, +1.2 ps hold at FF | sign-off `slack`, `make flat-timing` |
 | outline, tile | at most 6,700 um2 | 6,512.7 um2 (64.152 x 101.520 um) | sign-off `goals` |
 | outline, top | at most 165,000 um2 | 161,347.6 um2 (369.792 x 436.320 um) | sign-off `goals` |
 | tile utilization | 58 +- 3% | 59.3% on the final database (outline derived at 54%) | `make check-channels` |
-| cells | about 26,000 a tile and 14,000 of the top's own, 430,000 placed; synthesized at most 52,000 and 28,000 | 25,765 a tile and 17,859 of the top's own synthesized; 502,384 placed over both levels without taps (530,906 with them) | sign-off `size`, `scripts/cell_census.py` |
+| cells | about 26,000 a tile and 14,000 of the top's own, 430,000 placed; synthesized at most 52,000 and 28,000 | 25,765 a tile and 17,859 of the top's own synthesized; 502,321 placed over both levels without taps (at commit cbcb351: 502,384, `runs/clean_build.rst`) | sign-off `size`, `scripts/cell_census.py` |
 | flops behind clock gates | at least 95% | 97.78% of 38,410 flops, flat | `make check-gating` |
 | SLVT share | at most 35% of cells | 26.72%, flat | `make check-vt` |
-| clock insertion, flat | at most 600 ps at SS | 476.4 ps at most | `make flat-clock` |
-| clock skew, flat | under 100 ps | **101.2 ps, misses** (83.5 ps without one flop behind a clock-slew buffer, `signoff/pending`) | `make flat-clock` |
+| clock insertion, flat | at most 600 ps at SS | 460.5 ps at most | `make flat-clock` |
+| clock skew, flat | under 100 ps | 85.5 ps (101.2 ps at commit cbcb351, `runs/clean_build.rst`) | `make flat-clock` |
 | idle power | at most 15% of full load | 7.4% at SS (4.0% at TT in the hand-off's reports) | `make power-ratios` |
 | half-masked layer power | at most 62% of full load | 36.1% at SS (32.8% at TT); the top's share of full load 14.9% | `make power-ratios` |
-| static IR drop | 2.5% top, 0.5% tile | top 1.29% on VDD and 1.35% on VSS; tile 0.17% | sign-off `ir` |
+| static IR drop | 2.5% top, 0.5% tile | top 1.28% on VDD and 1.35% on VSS; tile 0.17% | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 8.64 um between rows, 8.42 to 8.86 um between columns | `make check-channels` |
 
 ## Status
 
-Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, both levels from RTL to GDS in one clean build, the tile's sign-off, every own check but the clock skew, the hand-off views with their manifest and power reports, the integration notes and CI.
+Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, both levels from RTL to GDS in one clean build, both levels' sign-off against the release bars, every own check, the hand-off views with their manifest and power reports, the integration notes, release 1.0 (tag `v1.0` on commit f250bc3, `doc/release.rst`) and CI.
 
-Open (the first is listed in `signoff/pending`):
+Open, none of them a missed target or a sign-off item:
 
-- The flat clock skew, 101.2 ps against 100 ps at SS: `u_result_path/drain_write_address[7]` sits behind a clock-slew buffer of its own and arrives 17.6 ps after every other sink, which span 83.5 ps. The next run should have the tree stage's slew fix drive a group of sinks or upsize the leaf's driver.
 - Sign-off's `drc` check ran on 326 of 1,628 of the top's windows and 36 of the tile's 77, the windows that its seed draws.
-- Hold margin at FF is +6.9 ps at the top's sign-off and +1.2 ps flat.
+- Hold margin at FF is +7.3 ps at the top's sign-off and +1.2 ps flat.
 - The six surviving mutants of the sign-off draw have no test that sees them; each row of `runs/function.rst` says why.
 - The tile's timing model is up to 66 ps optimistic in setup at the tile inputs, because each input's check is written at an ideal edge and without derates; flat timing covers it (`runs/tile_views.rst`), and the view script's fix is not applied.
 - Hold buffers are 13.8% of the placed cells without taps over both levels; a 10 ps margin would remove about half of them and awaits a run of both levels (`runs/hold_buffers.rst`).
-- The hand-off's power reports give 568.4 mW at full load at TT, about 2.2 times sign-off's 253.2 mW, because the timer spreads register activity through the tiles' logic where sign-off counts each tile at its own gate-level figure. Sign-off's IR drop rests on the lower figure.
+- The hand-off's power reports give 568.2 mW at full load at TT, about 2.2 times sign-off's 253.0 mW, because the timer spreads register activity through the tiles' logic where sign-off counts each tile at its own gate-level figure. Sign-off's IR drop rests on the lower figure.
 
 ## Use
 
@@ -55,7 +54,7 @@ make test
 
 It runs the model's self-tests, the tests of the constraints' guard on crossing exceptions, of the check of the flow's written SDC and of the hand-off's database check, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
-Sign-off of both levels from a clean checkout, to GDS, with the project's own checks, the hand-off views and the power reports (5 h 12 min on 15 cores at commit cbcb351, `runs/clean_build.rst`; `make` alone does the same):
+Sign-off of both levels from a clean checkout, to GDS, with the project's own checks, the hand-off views and the power reports (5 h 22 min on 15 cores at commit f250bc3, `runs/release_build.rst`; `make` alone does the same). It judges both levels against sign-off's release bars (`SIGNOFF_FLAGS=` gives the judged run alone):
 
 ```
 make signoff
