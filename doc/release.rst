@@ -21,7 +21,7 @@ The databases come from ``make signoff`` in a fresh clone of commit f250bc3 with
      - SIGNOFF PASS, 30 checks
      - setup +4.2 ps, hold +7.3 ps, die 161,347.6 um2 (goal 165,000), IR drop 1.28% and 1.35%
 
-Both runs judged ``lock``, the outline goals and ``record`` against ``runs/signoff.csv`` as committed at f250bc3. Setup and hold cover both modes and three corners, the top timing the tiles by their timing models.
+Both runs judged ``lock``, the outline goals and ``record``. The top's ``record`` in the build read ``runs/signoff.csv`` after a recording run beside it had renewed it from the same databases; a second release run of the top on the same databases, with the file as committed at f250bc3 (06:07 to 07:17), gave SIGNOFF PASS, 30 checks, ``record`` 22 of 22 (``runs/release_build.rst``). Setup and hold cover both modes and three corners, the top timing the tiles by their timing models.
 
 The own checks ran on the same databases within ``make signoff``: clock gating 97.78%, SLVT share 26.72%, clock insertion 460.5 ps and skew 85.5 ps at SS, flat timing in both modes (``func`` setup +25.7 ps at SS and hold +1.2 ps at FF), the power ratios at SS (idle 7.4%, half-masked 36.1%), tile utilization (59.3%), the channels and the scan shift simulations of both levels. All pass.
 

@@ -128,7 +128,7 @@ Sign-off of the release build (``signoff run signoff/dcv.toml --release -D varia
 - IR drop 1.28% on VDD and 1.35% on VSS, 253.0 mW at TT, 776,725 um of wire and 337,384 vias, ``drc`` 0 violations on 326 of the 1,628 windows; ``lvs``, ``routing``, ``electrical`` and ``clocks`` pass.
 - 4,743.0 um2 of the top's own cells, 17,859 synthesized.
 
-The ``record`` check of this run did not read ``runs/signoff.csv`` as committed at f250bc3. A recording run on the same databases (``signoff run signoff/dcv.toml --record --only bench,size,placement,routing,power,timing -j 3``, 05:19 to 05:47, in the same clone) wrote the new figures into that clone's ``runs/signoff.csv`` before the release run reached ``record`` at 06:06, so ``record`` compared the run with its own figures. The committed figures of cbcb351 and this run's lie within the 2% that ``record`` allows of each other: cell area 4,756.4 and 4,743.0 um2, wire 781,157 and 776,725 um, power 253.16 and 252.99 mW, setup +3.3 and +4.2 ps and hold +6.9 and +7.3 ps (a slack may move 20 ps); every other figure is unchanged. A second release run of the top on the same databases, from the clone with ``runs/signoff.csv`` restored to f250bc3 (``signoff run signoff/dcv.toml --release -D variant=base -j 10``, from 06:07 with its own output folder), was still running when this record was written.
+The ``record`` check of this run did not read ``runs/signoff.csv`` as committed at f250bc3. A recording run on the same databases (``signoff run signoff/dcv.toml --record --only bench,size,placement,routing,power,timing -j 3``, 05:19 to 05:47, in the same clone) wrote the new figures into that clone's ``runs/signoff.csv`` before the release run reached ``record`` at 06:06, so ``record`` compared the run with its own figures. The committed figures of cbcb351 and this run's lie within the 2% that ``record`` allows of each other: cell area 4,756.4 and 4,743.0 um2, wire 781,157 and 776,725 um, power 253.16 and 252.99 mW, setup +3.3 and +4.2 ps and hold +6.9 and +7.3 ps (a slack may move 20 ps); every other figure is unchanged. A second release run of the top on the same databases, from the clone with ``runs/signoff.csv`` restored to f250bc3 and no other change in its tree (``signoff run signoff/dcv.toml --release -D variant=base -j 10``, 06:07 to 07:17 with its own output folder), gave **SIGNOFF PASS dcv**, 30 checks passed, with ``record`` 22 of 22 against the committed figures (cell area 4,743 recorded as 4,756.4, within 95.1; wire 776,720 as 781,160, within 15,600; power 252.99 as 253.16 mW, within 5.06; setup 0.004202 as 0.003335 ns and hold 0.007284 as 0.006882 ns, within 0.02). Its other figures equal the first run's.
 
 The worst setup path is the skip stream's valid into a clock-gate enable, as at cbcb351, and the worst hold path a scan hop into the coarse loader's holding register:
 

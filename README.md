@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed top of the release build at commit f250bc3, drawn from its GDS by scripts/layout_image.py](runs/dcv_release.png)
 
-Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases; against the figures committed at f250bc3 every one is within the 2% that `record` allows (`runs/release_build.rst`). The RTL is frozen at commit 8d51b01.
+Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases, so a second release run of the top on the same databases, with the figures committed at f250bc3, judged it again: `SIGNOFF PASS dcv`, 30 checks, `record` 22 of 22 (`runs/release_build.rst`). The RTL is frozen at commit 8d51b01.
 
 ## Targets
 
