@@ -60,10 +60,12 @@ power-fail:
 # POWER REPORTS OF THE HAND-OFF
 # ==============================================================================
 # The three testbench runs of the power ratios on the final databases, at the
-# corner of sign-off's power check (typical, as signoff/dcv.toml names none),
-# written into the hand-off folder with the ratios and the clock-gating share.
-# The target exits with 1 when a figure misses its limit and with 2 when it
-# cannot run.
+# corner of sign-off's power check (typical, as signoff/dcv.toml names none).
+# power-measure simulates and analyses them into POWER_REPORTS_WORK, beside the
+# top's sign-off; power-reports then writes the reports into the hand-off
+# folder from those figures, with the ratios, the clock-gating share and the
+# power figure of the top's sign-off report. Each exits with 1 when a figure
+# misses its limit and with 2 when it cannot run.
 POWER_REPORTS_CORNER ?= TT
 POWER_REPORTS_WORK ?= $(HANDOFF_WORK)/power
 POWER_REPORTS_ARGS = --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_SPEF) --top-odb $(POWER_TOP_ODB) \
@@ -71,16 +73,21 @@ POWER_REPORTS_ARGS = --top-netlist $(POWER_TOP_NETLIST) --top-spef $(POWER_TOP_S
   --limits $(POWER_LIMITS) --corner $(POWER_REPORTS_CORNER) --min-flop-coverage $(POWER_FLOP_COVERAGE) \
   --threads 2 $(addprefix --rtl ,$(POWER_RTL))
 
-.PHONY: power-reports power-reports-fail
+.PHONY: power-measure power-reports power-reports-fail
+power-measure:
+	python3 scripts/power_reports.py $(POWER_REPORTS_ARGS) --work $(POWER_REPORTS_WORK) \
+	  --out $(POWER_REPORTS_WORK)/reports
+
 power-reports:
-	python3 scripts/power_reports.py $(POWER_REPORTS_ARGS) --signoff-report $(HANDOFF_DCV_REPORT) \
-	  --work $(POWER_REPORTS_WORK) --out $(HANDOFF)/power
+	@test -f $(POWER_REPORTS_WORK)/figures.json || (echo "No $(POWER_REPORTS_WORK)/figures.json: run power-measure first" && false)
+	python3 scripts/power_reports.py --figures $(POWER_REPORTS_WORK)/figures.json --limits $(POWER_LIMITS) \
+	  --min-flop-coverage $(POWER_FLOP_COVERAGE) --signoff-report $(HANDOFF_DCV_REPORT) --out $(HANDOFF)/power
 
 # The limits test judges the figures of the last power-reports run again
 # against limits that every plausible result breaks; the missing netlist must
 # stop the reports before they simulate.
 power-reports-fail:
-	@test -f $(POWER_REPORTS_WORK)/figures.json || (echo "No $(POWER_REPORTS_WORK)/figures.json: run power-reports first" && false)
+	@test -f $(POWER_REPORTS_WORK)/figures.json || (echo "No $(POWER_REPORTS_WORK)/figures.json: run power-measure first" && false)
 	mkdir -p $(POWER_REPORTS_WORK)/bad
 	python3 scripts/power_reports.py --figures $(POWER_REPORTS_WORK)/figures.json \
 	  --limits tests/cases/power/tight_limits.toml --out $(POWER_REPORTS_WORK)/bad/tight \

@@ -20,10 +20,14 @@ STAMP = date -u '+%Y-%m-%d %H:%M:%S'
 
 # The tile's sign-off runs beside the top's build, on six cores while the top's
 # stages run on eight, and ends before the top's detailed route takes thirteen.
-# The own checks run beside the top's sign-off on 13 cores: they read only the
-# final databases and each runs on one or two threads. The hand-off views are
-# written last, from the databases that sign-off judged. Each step prints its
-# start and end time.
+# The top's sign-off then runs on 13 cores. Beside it, at a lower priority so
+# that sign-off keeps its cores, run two streams that read only the final
+# databases: the flat timing checks, and the other own checks followed by the
+# hand-off views and power measurement. Once sign-off has ended, the hand-off
+# is published from those views, only if the databases they came from are
+# those that each level's sign-off judged. Each step prints its start and end
+# time.
+BESIDE = nice -n 10
 signoff:
 	@echo "signoff: started $$($(STAMP))"
 	$(MAKE) --no-print-directory build-tile
@@ -34,12 +38,18 @@ signoff:
 	wait $$tile || status=1; \
 	( echo "signoff-dcv: started $$($(STAMP))"; $(MAKE) --no-print-directory signoff-dcv SIGNOFF_CORES=13; \
 	  s=$$?; echo "signoff-dcv: ended $$($(STAMP)), status $$s"; exit $$s ) & dcv=$$!; \
-	echo "own-checks: started $$($(STAMP))"; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	echo "own-checks: ended $$($(STAMP))"; \
+	( echo "own-checks-flat: started $$($(STAMP))"; $(BESIDE) $(MAKE) --no-print-directory own-checks-flat; \
+	  s=$$?; echo "own-checks-flat: ended $$($(STAMP)), status $$s"; exit $$s ) & flat=$$!; \
+	echo "own-checks-rest: started $$($(STAMP))"; \
+	$(BESIDE) $(MAKE) --no-print-directory own-checks-rest || status=1; \
+	echo "own-checks-rest: ended $$($(STAMP))"; \
+	echo "handoff-views: started $$($(STAMP))"; \
+	$(BESIDE) $(MAKE) --no-print-directory handoff-views || status=1; \
+	echo "handoff-views: ended $$($(STAMP))"; \
+	wait $$flat || status=1; \
 	wait $$dcv || status=1; \
-	echo "handoff: started $$($(STAMP))"; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	echo "handoff-publish: started $$($(STAMP))"; \
+	$(MAKE) --no-print-directory handoff-publish || status=1; \
 	echo "signoff: ended $$($(STAMP)), status $$status"; \
 	exit $$status
 
@@ -61,17 +71,24 @@ build-dcv:
 	$(call run-stages,dcv-$(DCV_VARIANT),dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final)
 
 # HAND-OFF
-# The views of both levels, written from the final databases only after each
-# has been compared with the one that its level's sign-off judged: a database
+# make handoff-views writes the views of both levels from the final databases
+# into HANDOFF_WORK: the top's views in sessions of their own, with their logs
+# and filtered constraints, the netlists with supplies, the resolved SDC of
+# each mode and the power measurement; it first records the digest of every
+# file that it reads. make handoff-publish then checks that those files are
+# unchanged and that each is the one its level's sign-off judged (a database
 # that sign-off read must have the digest in its report's inputs, and a
-# netlist or SPEF that it did not read stands with its level's database. The
-# top's views are written in sessions of their own, with their logs and
-# filtered constraints under HANDOFF_WORK; the power reports and the manifest
-# come last.
+# netlist or SPEF that it did not read stands with its level's database), and
+# only then fills the hand-off folder and writes the power summary and the
+# manifest. make handoff runs both.
 HANDOFF_WORK ?= $(CURDIR)/build/handoff-work
 HANDOFF_DCV_REPORT = $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))/report.json
 HANDOFF_TILE_REPORT = $(SIGNOFF_OUT)/dcv_tile/report.json
 HANDOFF_RUN = WORK_HOME=$(HANDOFF_WORK)/flow NUM_CORES=2 run
+HANDOFF_INPUTS = $(DCV_FINAL).odb $(DCV_FINAL).gds $(DCV_FINAL).v $(DCV_FINAL).spef \
+  $(TILE_FINAL).odb $(TILE_FINAL).gds $(TILE_FINAL).v $(TILE_FINAL).spef \
+  $(TILE_VIEWS)/dcv_tile.lef $(foreach corner,slow typical fast,$(TILE_VIEWS)/dcv_tile_$(corner).lib) \
+  $(CURDIR)/flow/sdc/dcv.func.sdc $(CURDIR)/flow/sdc/dcv.shift.sdc
 HANDOFF_DATABASES = --report dcv=$(HANDOFF_DCV_REPORT) --report dcv_tile=$(HANDOFF_TILE_REPORT) \
   --file top_odb=$(DCV_FINAL).odb --file top_gds=$(DCV_FINAL).gds \
   --file top_v=$(DCV_FINAL).v --file top_spef=$(DCV_FINAL).spef \
@@ -82,11 +99,45 @@ HANDOFF_DATABASES = --report dcv=$(HANDOFF_DCV_REPORT) --report dcv_tile=$(HANDO
   --tied top_v=top_odb --tied top_spef=top_odb --tied tile_v=tile_odb --tied tile_spef=tile_odb \
   --inform func_sdc=flow/sdc/dcv.func.sdc --inform shift_sdc=flow/sdc/dcv.shift.sdc
 
+.PHONY: handoff-views handoff-publish
 handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-publish
+
+handoff-views:
+	rm -rf $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK)
-	python3 scripts/handoff_check.py $(HANDOFF_DATABASES) --json $(HANDOFF_WORK)/databases.json
+	sha256sum $(HANDOFF_INPUTS) > $(HANDOFF_WORK)/inputs.sha256
 	$(PYTHON_EXE) scripts/handoff_gds.py $(DCV_FINAL).gds $(TILE_FINAL).gds > $(HANDOFF_WORK)/gds.log || \
 	  (cat $(HANDOFF_WORK)/gds.log && false)
+
+	$(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl VIEW_ODB=$(DCV_FINAL).odb \
+	  VIEW_NETLIST=$(HANDOFF_WORK)/dcv.v VIEW_PG_NETLIST=$(HANDOFF_WORK)/dcv.pg.v RUN_LOG_NAME_STEM=7_handoff_netlist
+	$(TILE_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl VIEW_ODB=$(TILE_FINAL).odb \
+	  VIEW_NETLIST=$(HANDOFF_WORK)/dcv_tile.v VIEW_PG_NETLIST=$(HANDOFF_WORK)/dcv_tile.pg.v RUN_LOG_NAME_STEM=7_handoff_netlist
+	cmp -s $(HANDOFF_WORK)/dcv.v $(DCV_FINAL).v || \
+	  (echo "$(DCV_FINAL).v is not the netlist of $(DCV_FINAL).odb" && false)
+	cmp -s $(HANDOFF_WORK)/dcv_tile.v $(TILE_FINAL).v || \
+	  (echo "$(TILE_FINAL).v is not the netlist of $(TILE_FINAL).odb" && false)
+
+	set -e; for corner in slow typical fast; do \
+	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/dcv/handoff.tcl VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(DCV_FINAL).odb VIEW_SPEF=$(DCV_FINAL).spef VIEW_DIR=$(HANDOFF_WORK) \
+	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv.func.sdc RUN_LOG_NAME_STEM=7_handoff_$$corner; \
+	done
+	set -e; for mode in func shift; do \
+	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl VIEW_ODB=$(DCV_FINAL).odb \
+	    VIEW_SPEF=$(DCV_FINAL).spef VIEW_SDC=$(CURDIR)/flow/sdc/dcv.$$mode.sdc VIEW_OUT=$(HANDOFF_WORK)/dcv.$$mode.sdc \
+	    RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode; \
+	done
+
+	$(MAKE) --no-print-directory power-measure
+
+handoff-publish:
+	@test -f $(HANDOFF_WORK)/inputs.sha256 || (echo "No views in $(HANDOFF_WORK): run make handoff-views" && false)
+	sha256sum --quiet -c $(HANDOFF_WORK)/inputs.sha256 || \
+	  (echo "A file changed after the views in $(HANDOFF_WORK) were written from it" && false)
+	python3 scripts/handoff_check.py $(HANDOFF_DATABASES) --json $(HANDOFF_WORK)/databases.json
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(DCV_FINAL).gds $(HANDOFF)/dcv.gds
@@ -97,29 +148,9 @@ handoff:
 	cp $(TILE_FINAL).v $(HANDOFF)/dcv_tile.v
 	cp $(DCV_FINAL).spef $(HANDOFF)/dcv.spef
 	cp $(TILE_FINAL).spef $(HANDOFF)/dcv_tile.spef
-
-	$(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl VIEW_ODB=$(DCV_FINAL).odb \
-	  VIEW_NETLIST=$(HANDOFF_WORK)/dcv.v VIEW_PG_NETLIST=$(HANDOFF)/dcv.pg.v RUN_LOG_NAME_STEM=7_handoff_netlist
-	$(TILE_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl VIEW_ODB=$(TILE_FINAL).odb \
-	  VIEW_NETLIST=$(HANDOFF_WORK)/dcv_tile.v VIEW_PG_NETLIST=$(HANDOFF)/dcv_tile.pg.v RUN_LOG_NAME_STEM=7_handoff_netlist
-	cmp -s $(HANDOFF_WORK)/dcv.v $(DCV_FINAL).v || \
-	  (echo "$(DCV_FINAL).v is not the netlist of $(DCV_FINAL).odb" && false)
-	cmp -s $(HANDOFF_WORK)/dcv_tile.v $(TILE_FINAL).v || \
-	  (echo "$(TILE_FINAL).v is not the netlist of $(TILE_FINAL).odb" && false)
-
-	set -e; for corner in slow typical fast; do \
-	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/dcv/handoff.tcl VIEW_CORNER=$$corner \
-	    VIEW_ODB=$(DCV_FINAL).odb VIEW_SPEF=$(DCV_FINAL).spef VIEW_DIR=$(HANDOFF_WORK) \
-	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv.func.sdc RUN_LOG_NAME_STEM=7_handoff_$$corner; \
-	  cp $(HANDOFF_WORK)/dcv_$$corner.lib $(HANDOFF)/; \
-	done
-	cp $(HANDOFF_WORK)/dcv.lef $(HANDOFF)/
-	set -e; for mode in func shift; do \
-	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl VIEW_ODB=$(DCV_FINAL).odb \
-	    VIEW_SPEF=$(DCV_FINAL).spef VIEW_SDC=$(CURDIR)/flow/sdc/dcv.$$mode.sdc VIEW_OUT=$(HANDOFF)/dcv.$$mode.sdc \
-	    RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode; \
-	done
-
+	cp $(HANDOFF_WORK)/dcv.pg.v $(HANDOFF_WORK)/dcv_tile.pg.v $(HANDOFF_WORK)/dcv.lef $(HANDOFF)/
+	cp $(foreach corner,slow typical fast,$(HANDOFF_WORK)/dcv_$(corner).lib) $(HANDOFF)/
+	cp $(HANDOFF_WORK)/dcv.func.sdc $(HANDOFF_WORK)/dcv.shift.sdc $(HANDOFF)/
 	$(MAKE) --no-print-directory power-reports
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/databases.json $(HANDOFF_WORK)/gds.log
 
@@ -129,11 +160,30 @@ signoff-tile:
 signoff-dcv:
 	signoff run signoff/dcv.toml $(SIGNOFF_FLAGS) -D variant=$(DCV_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))
 
-# The own checks on the final databases of both levels
+# The own checks on the final databases of both levels, in two streams side
+# by side: the flat timing checks, which take most of the time, and the rest.
+# Every check runs even when an earlier one fails.
+OWN_CHECKS_FLAT = flat-clock flat-timing
+OWN_CHECKS_REST = check-gating check-vt power-ratios check-channels sim-scan sim-scan-top
+define own-check-stream
+status=0; \
+for check in $(1); do \
+  $(MAKE) --no-print-directory $$check CHECKS_TILE_ODB=$(TILE_FINAL).odb \
+    CHECKS_DCV_ODB=$(DCV_FINAL).odb SCAN_TOP_ODB=$(DCV_FINAL).odb || status=1; \
+done; \
+exit $$status
+endef
+
+.PHONY: own-checks-flat own-checks-rest
 own-checks:
 	status=0; \
-	for check in check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan sim-scan-top; do \
-	  $(MAKE) --no-print-directory $$check CHECKS_TILE_ODB=$(TILE_FINAL).odb \
-	    CHECKS_DCV_ODB=$(DCV_FINAL).odb SCAN_TOP_ODB=$(DCV_FINAL).odb || status=1; \
-	done; \
+	$(MAKE) --no-print-directory own-checks-flat & flat=$$!; \
+	$(MAKE) --no-print-directory own-checks-rest || status=1; \
+	wait $$flat || status=1; \
 	exit $$status
+
+own-checks-flat:
+	$(call own-check-stream,$(OWN_CHECKS_FLAT))
+
+own-checks-rest:
+	$(call own-check-stream,$(OWN_CHECKS_REST))
