@@ -4,6 +4,8 @@
 # report here lists two small text files in place of databases: the top's as
 # judged and the tile's with the digest of other content. The GDS check must
 # fail on a tile whose layout moved in the top (moved_shape.py, with klayout).
+# Publishing must stop when a file changed after the views were written from
+# it, and leave no hand-off folder.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
@@ -28,7 +30,20 @@ if [[ $status -ne 1 ]] || ! grep -q "^FAIL no sign-off report $cases/missing.jso
   failed=1
 fi
 
+work=$(mktemp -d)
+echo "final database as the views read it" > "$work/final.txt"
+sha256sum "$work/final.txt" > "$work/inputs.sha256"
+echo "written again after the views" >> "$work/final.txt"
+output=$(make --no-print-directory handoff-publish HANDOFF_WORK="$work" HANDOFF="$work/handoff" 2>&1)
+status=$?
+if [[ $status -eq 0 ]] || ! grep -q "A file changed after the views" <<< "$output" || [[ -e "$work/handoff" ]]; then
+  echo "changed input: status $status, expected a failure naming the changed file and no hand-off folder"
+  echo "$output"
+  failed=1
+fi
+rm -rf "$work"
+
 "${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module}" $cases/moved_shape.py || failed=1
 
 [[ $failed -eq 0 ]] || exit 1
-echo "hand-off database check: stops on a changed digest and on a missing report"
+echo "hand-off database check: stops on a changed digest, on a missing report and on an input changed after the views"
