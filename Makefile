@@ -36,8 +36,8 @@ help:
 	@echo "tile stages:  tile-synth tile-floorplan tile-place tile-report"
 	@echo "tile checks:  ci-tile-place tile-check-floorplan check-logs check-tests"
 	@echo "top stages:   dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final"
-	@echo "sign-off:     signoff (both levels from the RTL, the command, the own checks and the hand-off), handoff, power-reports"
-	@echo "own checks:   check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan"
+	@echo "sign-off:     signoff (both levels from the RTL, the command, the own checks and the hand-off), handoff (handoff-views, handoff-publish), power-measure, power-reports"
+	@echo "own checks:   own-checks (own-checks-flat, own-checks-rest), or check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan sim-scan-top"
 	@echo "cleaning:     clean-tile"
 
 # ==============================================================================

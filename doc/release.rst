@@ -25,6 +25,8 @@ Both runs judged ``lock``, the outline goals and ``record``. The top's ``record`
 
 The own checks ran on the same databases within ``make signoff``: clock gating 97.78%, SLVT share 26.72%, clock insertion 460.5 ps and skew 85.5 ps at SS, flat timing in both modes (``func`` setup +25.7 ps at SS and hold +1.2 ps at FF), the power ratios at SS (idle 7.4%, half-masked 36.1%), tile utilization (59.3%), the channels and the scan shift simulations of both levels. All pass.
 
+A later clean build at commit 6e75a9f, which changed only the order of ``make signoff``'s last steps, gave the same databases byte for byte in 4 h 28 min, with both levels passing the release bars and every own check (``runs/timed_build.rst``).
+
 The earlier clean build at commit cbcb351 (``runs/clean_build.rst``) missed the skew target by 1.2 ps, because of one flop behind a clock-slew buffer of its own; the tree stage's slew repair now shares such buffers across the leaves of one gated clock.
 
 Hand-off

@@ -256,3 +256,13 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router); drc PASS on 36 of 77 and 326 of 1,628 windows
      - 4,743.0 um2 of the top's own cells
      - release_build.rst
+   * - tile and top (clean build within five hours)
+     - 6e75a9f (make signoff in a fresh clone, empty build/, release bars; 4 h 28 min)
+     - GDS and sign-off of both levels (SIGNOFF PASS dcv_tile, 28 checks; SIGNOFF PASS dcv, 30 checks; both --release), own checks (flat skew 85.5 ps); databases equal to the release build's
+     - tile +42.4, top +4.2 (sign-off); flat +25.7
+     - 0
+     - tile +15.6, top +7.3 (sign-off); flat +1.2
+     - 0
+     - 0 (router); drc PASS on 36 of 77 and 326 of 1,628 windows
+     - 4,743.0 um2 of the top's own cells
+     - timed_build.rst

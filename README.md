@@ -4,7 +4,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 ![Routed top of the release build at commit f250bc3, drawn from its GDS by scripts/layout_image.py](runs/dcv_release.png)
 
-Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases, so a second release run of the top on the same databases, with the figures committed at f250bc3, judged it again: `SIGNOFF PASS dcv`, 30 checks, `record` 22 of 22 (`runs/release_build.rst`). The RTL is frozen at commit 8d51b01.
+Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases, so a second release run of the top on the same databases, with the figures committed at f250bc3, judged it again: `SIGNOFF PASS dcv`, 30 checks, `record` 22 of 22 (`runs/release_build.rst`). A second clean build, at commit 6e75a9f, where only the order of the last steps changed (the own checks and the hand-off views now run beside the top's sign-off), took 4 h 28 min, signed off both levels against the release bars and passed every own check, with databases equal to the release build's byte for byte (`runs/timed_build.rst`). The RTL is frozen at commit 8d51b01.
 
 ## Targets
 
@@ -54,13 +54,13 @@ make test
 
 It runs the model's self-tests, the tests of the constraints' guard on crossing exceptions, of the check of the flow's written SDC and of the hand-off's database check, the sign-off function checks (lock, design, testbench, coverage, mutants) on the top, the power-intent checks, the tile flow through global placement with its floorplan and log checks, and early sign-off of both levels. It takes about 25 minutes on 8 cores.
 
-Sign-off of both levels from a clean checkout, to GDS, with the project's own checks, the hand-off views and the power reports (5 h 22 min on 15 cores at commit f250bc3, `runs/release_build.rst`; `make` alone does the same). It judges both levels against sign-off's release bars (`SIGNOFF_FLAGS=` gives the judged run alone):
+Sign-off of both levels from a clean checkout, to GDS, with the project's own checks, the hand-off views and the power reports (4 h 28 min on 15 cores at commit 6e75a9f, `runs/timed_build.rst`; `make` alone does the same). It judges both levels against sign-off's release bars (`SIGNOFF_FLAGS=` gives the judged run alone):
 
 ```
 make signoff
 ```
 
-`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make handoff` writes the views of both levels into `build/handoff/` (GDS, LEF, Liberty for each corner, netlists with and without supplies, SPEF, SDC, power reports and `MANIFEST.txt`), and stops when a final database differs from the one that its level's sign-off judged. The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
+`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make handoff` writes the views of both levels into `build/handoff/` (GDS, LEF, Liberty for each corner, netlists with and without supplies, SPEF, SDC, power reports and `MANIFEST.txt`) in two steps: `make handoff-views` writes them and measures power in `build/handoff-work/`, recording the digest of every file it reads, and `make handoff-publish` fills `build/handoff/` only when none of those files has changed since and each final database is the one that its level's sign-off judged. `make signoff` runs the first step and the own checks, in two streams, beside the top's sign-off, and the second after it. The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
 
 ```
 make tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views
