@@ -8,7 +8,7 @@ Sixteen identical tiles each own one output channel. A spine between the tile co
 Arithmetic
 ----------
 
-We use padding 1 and output padding 1, as the hourglass decoders of stereo networks do, so a W x H x D coarse volume gives a 2W x 2H x 2D fine volume. Along one axis, fine index o takes coarse index i and kernel tap k where o = 2i - 1 + k:
+The block uses padding 1 and output padding 1, as the hourglass decoders of stereo networks do, so a W x H x D coarse volume gives a 2W x 2H x 2D fine volume. Along one axis, fine index o takes coarse index i and kernel tap k where o = 2i - 1 + k:
 
 - an even o = 2m takes (k = 1, i = m);
 - an odd o = 2m + 1 takes (k = 0, i = m + 1) and (k = 2, i = m).
@@ -211,7 +211,7 @@ A tile shorter than 96 um would leave the macro columns taller than four tile ro
 
 Tiles route on M1 to M5 with their supply on M5. The top routes on M1 to M7, over the tiles on M6 and M7, and M8 and M9 carry its power mesh.
 
-Clock budget (SS, flat): at most 600 ps from the ``clk`` pin to every flop and SRAM clock pin, with skew under 100 ps. The path from the south pin to the far pin of a north outer tile is about 510 um. We plan 330 ps to the tile clock pins and 250 ps inside a tile, leaving 20 ps. This needs a hand-built trunk and H-tree on M7 and M6 with BUFx12f or larger every 130 um or so, since the platform's clock wire estimate would give 750 ps. The top's own sinks, the spine flops, port registers and SRAM clock pins, are balanced to the tile flops' arrival, not to the tile pins.
+Clock budget (SS, flat): at most 600 ps from the ``clk`` pin to every flop and SRAM clock pin, with skew under 100 ps. The path from the south pin to the far pin of a north outer tile is about 510 um. The plan gives 330 ps to the tile clock pins and 250 ps inside a tile, leaving 20 ps. This needs a hand-built trunk and H-tree on M7 and M6 with BUFx12f or larger every 130 um or so, since the platform's clock wire estimate would give 750 ps. The top's own sinks, the spine flops, port registers and SRAM clock pins, are balanced to the tile flops' arrival, not to the tile pins.
 
 IR budget: 3% of the supply per rail, shared as 0.5% inside a tile and 2.5% at the top, because the drops add. The top's drop is taken from the SoC's bump array over the block, each rail's bumps on a 50 um grid, as feed points on the M9 straps under each 16 um pad. Macro power for IR is 1.5 mW per 256x128 and 0.8 mW per 256x64.
 

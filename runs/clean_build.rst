@@ -1,7 +1,7 @@
 Clean build of both levels at commit cbcb351
 ============================================
 
-We ran ``make signoff`` in a fresh clone of commit cbcb351 beside the working checkout, with ``build/`` a link to an empty folder under ``/var/cache``, on the 15-core, 47 GB machine. It built both levels from the RTL to GDS, signed off each level with ``record`` judged, ran every own check on the final databases and wrote the hand-off views of that commit. It ran from 18:03:58 to 23:15:38, 5 h 12 min, 12 minutes over the 5 hours it was meant to fit, and ended with status 2: the tile signed off, the top's sign-off failed on one check (``crossings``, mended in the configuration and passed on the same databases since), and one own check missed (flat clock skew, 101.2 ps against 100 ps).
+``make signoff`` ran in a fresh clone of commit cbcb351 beside the working checkout, with ``build/`` a link to an empty folder under ``/var/cache``, on the 15-core, 47 GB machine. It built both levels from the RTL to GDS, signed off each level with ``record`` judged, ran every own check on the final databases and wrote the hand-off views of that commit. It ran from 18:03:58 to 23:15:38, 5 h 12 min, 12 minutes over the 5 hours it was meant to fit, and ended with status 2: the tile signed off, the top's sign-off failed on one check (``crossings``, mended in the configuration and passed on the same databases since), and one own check missed (flat clock skew, 101.2 ps against 100 ps).
 
 What changed since the seventh run
 ----------------------------------

@@ -109,12 +109,12 @@ Each check was seen to fail on copies of the RTL with one fault planted at a tim
 Surviving mutants
 -----------------
 
-The sign-off draw (seed unchanged) leaves six survivors, four in the draw over all modules and two in control logic. For each we looked for a difference at the ports and tried a test for it. Two stimuli were added to the core reset run (``+test=reset_core``), each followed by a full job checked against the model:
+The sign-off draw (seed unchanged) leaves six survivors, four in the draw over all modules and two in control logic. For each, a difference at the ports was sought and a test for it tried. Two stimuli were added to the core reset run (``+test=reset_core``), each followed by a full job checked against the model:
 
 - a reset in the final drain of a job: the job is first run without a reset to time its last fine beat, then run again with ``rst_n`` sampled low 280 cycles before that beat. A probe of the scheduler in a local copy of the bench placed this 11 cycles into the 16-cycle final drain, so the tiles, the fan-out and the result path hold live control words, operands and results at the reset;
 - a reset between the two beats of a weight word (501 beats taken) and one between the two beats of a voxel word (37 voxel beats taken, job running), each beat held back by a 400-cycle gap in the coarse stream.
 
-Every run passes without mutants. Each survivor was then repeated on the sign-off's mutant netlist, built with the changed bench: the core reset run from eight power-on states (``+verilator+seed`` 1 to 8), and all twelve runs of the former bench from nine (seeds 1 to 9). No survivor fails any run, so all six remain survivors. We found no port-visible difference for any of them, for the reasons below.
+Every run passes without mutants. Each survivor was then repeated on the sign-off's mutant netlist, built with the changed bench: the core reset run from eight power-on states (``+verilator+seed`` 1 to 8), and all twelve runs of the former bench from nine (seeds 1 to 9). No survivor fails any run, so all six remain survivors. No port-visible difference was found for any of them, for the reasons below.
 
 .. list-table::
    :header-rows: 1

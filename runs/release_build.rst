@@ -1,7 +1,7 @@
 Release build of both levels at commit f250bc3
 ==============================================
 
-We ran ``make signoff`` in a fresh clone of commit f250bc3 beside the working checkout, with ``build/`` a link to an empty folder under ``/var/cache``, on the 15-core, 47 GB machine. It built both levels from the RTL to GDS, judged each level against sign-off's release bars (``signoff run --release``, with ``lock``, ``goals`` and ``record``), ran every own check on the final databases and wrote the hand-off views. It ran from 01:13:05 to 06:34:36 UTC, 5 h 22 min, 22 minutes over the 5 hours it was meant to fit, and ended with status 0: **SIGNOFF PASS dcv_tile** and **SIGNOFF PASS dcv** against the release bars, every own check passing (the flat clock skew at 85.5 ps), and 23 hand-off files in the manifest.
+``make signoff`` ran in a fresh clone of commit f250bc3 beside the working checkout, with ``build/`` a link to an empty folder under ``/var/cache``, on the 15-core, 47 GB machine. It built both levels from the RTL to GDS, judged each level against sign-off's release bars (``signoff run --release``, with ``lock``, ``goals`` and ``record``), ran every own check on the final databases and wrote the hand-off views. It ran from 01:13:05 to 06:34:36 UTC, 5 h 22 min, 22 minutes over the 5 hours it was meant to fit, and ended with status 0: **SIGNOFF PASS dcv_tile** and **SIGNOFF PASS dcv** against the release bars, every own check passing (the flat clock skew at 85.5 ps), and 23 hand-off files in the manifest.
 
 What changed since the clean build at cbcb351
 ---------------------------------------------

@@ -6,14 +6,14 @@ Runs ``tile-synth`` to ``tile-place`` of ``dcv_tile``, from the tile RTL of comm
 Synthesis settings
 ------------------
 
-We first synthesized with the platform's stock adder map (FAx1 and HAxp5 cells) and ABC's pass inside ``synth``. The tile came out 26% smaller but missed setup after placement:
+The first synthesis ran with the platform's stock adder map (FAx1 and HAxp5 cells) and ABC's pass inside ``synth``. The tile came out 26% smaller but missed setup after placement:
 
 .. code-block:: text
 
    stock adders:   20,251 cells   2,259 um2   WNS -133.6 ps   TNS -16.65 ns
    empty map, -noabc: 24,569 cells   3,060 um2   WNS  +31.1 ps   TNS   0
 
-The multiplier and adder-tree paths mapped through the full-adder cells are ripple chains at SS. We kept the empty adder map and ``SYNTH_ARGS = -noabc``, which map the 8 x 8 products and the tree as Booth and carry-lookahead logic.
+The multiplier and adder-tree paths mapped through the full-adder cells are ripple chains at SS. The flow keeps the empty adder map and ``SYNTH_ARGS = -noabc``, which map the 8 x 8 products and the tree as Booth and carry-lookahead logic.
 
 Result
 ------

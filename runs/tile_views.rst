@@ -1,7 +1,7 @@
 The tile view against flat timing at the tile pins
 ==================================================
 
-We compared the top's view of the tile inputs with flat timing to find why flat timing gave ``scan_in[N]`` into tile N less setup slack than the top's own view. The databases are those of the seventh run (top at commit 7de3815, ``build/flow/dcv/results/asap7/dcv/base``, 6_final ``.odb``, ``.v`` and ``.spef``) on the tile of the fourth tile run (commit c50dc82, ``build/flow/results/asap7/dcv_tile/base``, with its views in ``build/flow/views/dcv_tile``). Nothing in the repository was changed.
+This record compares the top's view of the tile inputs with flat timing, to find why flat timing gave ``scan_in[N]`` into tile N less setup slack than the top's own view. The databases are those of the seventh run (top at commit 7de3815, ``build/flow/dcv/results/asap7/dcv/base``, 6_final ``.odb``, ``.v`` and ``.spef``) on the tile of the fourth tile run (commit c50dc82, ``build/flow/results/asap7/dcv_tile/base``, with its views in ``build/flow/views/dcv_tile``). Nothing in the repository was changed.
 
 - Top view: ``openroad`` with the kit's libraries of the three flavours, the tile's Liberty view of the corner, ``6_final.odb`` and the top's ``6_final.spef``, the constraints read after ``set clock_tree_built 1``, as sign-off reads them. At ``func`` SS with the constraints of commit 5744a41 it gives sign-off's setup slack at all 4,992 timed tile pins to within 0.01 ps.
 - Flat: the loading of the flat timing script (``load_flat_design``), the top netlist with the 16 tile netlists and both SPEF files, ``sta`` on 2 threads, about 9 minutes for each session.
@@ -88,7 +88,7 @@ Two additions to ``flow/dcv_tile/views.tcl``, ahead of ``write_timing_model``, w
 - ``set_input_transition -max 320`` on the data inputs, which is the view's own slew limit. The hold values stay at the ideal edge, which is the safe side for hold.
 - Setup and hold values measured with the derates in place, since the command sets the derates aside. For each input and edge this takes the worst path end from the input at time 0 (``find_timing_paths``), with the margin as the command defines it, and writes it in place of the scalar value, in the same way as the script already adds ``max_transition``.
 
-We tried both on copies of the slow and fast views, timed the top with them and compared the result with flat timing.
+Both were tried on copies of the slow and fast views, timed the top with them and compared the result with flat timing.
 
 - With both changes, the top's view is pessimistic at every timed tile pin. At SS the setup gap is -14.6 to -71.4 ps and the worst top-view setup slack on a tile pin is 146.0 ps (``rst_n``). ``scan_in[0]`` of tile 5 would read -14.5 ps with the constraints of commit 5744a41, but it has no setup check in ``func`` at HEAD.
 - At FF the hold gap on the data pins is at most +1.2 ps (``ctrl``). ``scan_in[1]`` keeps 19.6 ps from the clock-to-output arc.
