@@ -144,7 +144,45 @@ Sign-off (``signoff run signoff/dcv.toml --release -D variant=base -j 13``, 11:5
 - IR drop 1.35% (worst rail), 253.0 mW at TT, 776,725 um of wire and 337,384 vias, ``drc`` 0 violations on 326 of the 1,628 windows; ``lvs``, ``routing``, ``electrical`` and ``clocks`` pass.
 - 4,743.0 um2 of the top's own cells, 17,859 synthesized.
 
-The worst setup and hold paths are those of ``runs/release_build.rst``, since the databases are the same: the skip stream's valid into a clock-gate enable (+4.2 ps, ``func`` at SS) and a scan hop into the coarse loader's holding register (+7.3 ps, FF).
+The worst paths of each level, from this build's sign-off reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in each level's output folder); they are the release build's, since the databases are the same. The tile's worst setup path is a multiply-accumulate into an accumulator register, and its worst hold path a scan hop behind a hold buffer (the same in both modes):
+
+.. code-block:: text
+
+   Startpoint: issue_position_5[0]$_DFF_P_                                  (dcv_tile, func, SS)
+   Endpoint: u_accumulators/g_accumulator[12].accumulator_q[23]$_DFF_P_
+    16    9.9776    0.1103    0.0677    1.0516 ^ u_accumulators/_2430_/Y (AO221x1_ASAP7_75t_SL)
+                    0.1103    0.0010    1.0526 ^ u_accumulators/g_accumulator[12].accumulator_q[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                        1.0526   data arrival time
+                                        1.0949   data required time
+                                        0.0424   slack (MET)
+
+   Startpoint: g_operand[1].operand_q[47]$_DFF_P_                           (dcv_tile, func and shift, FF)
+   Endpoint: quant_enable_q$_DFF_P_
+     1    0.7920    0.0063    0.0192    0.1551 v hold2228/Y (BUFx2_ASAP7_75t_R)
+                    0.0063    0.0001    0.1552 v quant_enable_q$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                                        0.1552   data arrival time
+                                        0.1396   data required time
+                                        0.0156   slack (MET)
+
+The top's worst setup path is the skip stream's valid into a clock-gate enable, and its worst hold path a scan hop into the coarse loader's holding register (the same in both modes):
+
+.. code-block:: text
+
+   Startpoint: skip_tvalid (input port clocked by clk)                      (dcv, func, SS)
+   Endpoint: u_skip_loader/g_entry[2].u_cg_entry/u_icg
+     1   17.5368    0.0261    0.0231    1.1861 ^ u_skip_loader/g_entry[2].u_cg_entry/place9780/Y (BUFx6f_ASAP7_75t_SL)
+                    0.1206    0.0388    1.2249 ^ u_skip_loader/g_entry[2].u_cg_entry/u_icg/ENA (ICGx2_ASAP7_75t_L)
+                                        1.2249   data arrival time
+                                        1.2291   data required time
+                                        0.0042   slack (MET)
+
+   Startpoint: u_act_fanout/g_row[2].row_act[97]$_DFF_P_                    (dcv, func and shift, FF)
+   Endpoint: u_coarse_loader/write_data[59]$_DFFE_PP_
+     1    1.9078    0.0088    0.0185    0.3109 v hold20990/Y (BUFx2_ASAP7_75t_R)
+                    0.0089    0.0005    0.3113 v u_coarse_loader/write_data[59]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                                        0.3113   data arrival time
+                                        0.3040   data required time
+                                        0.0073   slack (MET)
 
 Own checks, in the two streams beside the top's sign-off: clock gating 97.78% (limit 95%), SLVT share 26.72% (limit 35%), flat clock insertion 460.5 ps and skew 85.5 ps at SS, flat timing ``func`` setup +25.7 ps at SS and hold +1.2 ps at FF and ``shift`` setup +101.8 ps at SS and hold +1.2 ps at FF, power ratios at SS idle 7.4% and half-masked 36.1%, tile utilization 59.3% with the channels in plan, and the scan shift simulations of both levels. All pass, with the release build's figures.
 
