@@ -42,6 +42,8 @@ Open, none of them a missed target or a sign-off item:
 - The six surviving mutants of the sign-off draw have no test that sees them; each row of `runs/function.rst` says why.
 - The tile's timing model is up to 66 ps optimistic in setup at the tile inputs, because each input's check is written at an ideal edge and without derates; flat timing covers it (`runs/tile_views.rst`), and the view script's fix is not applied.
 - Hold buffers are 13.8% of the placed cells without taps over both levels; a 10 ps margin would remove about half of them and awaits a run of both levels (`runs/hold_buffers.rst`).
+- The optional ECO stage `dcv-eco` (`flow/dcv/eco.tcl`, `DCV_ECO_SCAN_MARGIN` in `flow/dcv/config.mk`), which `make signoff` does not run, still describes and applies a 60 ps margin on the `scan_in` pins that the flow's constraints no longer carry. It is left as it is because `flow/dcv/*` is an input of every top stage, so editing it would change the released build's stage keys.
+- The top's detailed route stays on 13 threads, though two cores are idle once the tile's sign-off has ended, because a different thread count could route differently (`runs/timed_build.rst`).
 - The hand-off's power reports give 568.2 mW at full load at TT, about 2.2 times sign-off's 253.0 mW, because the timer spreads register activity through the tiles' logic where sign-off counts each tile at its own gate-level figure. Sign-off's IR drop rests on the lower figure.
 
 ## Use
