@@ -146,13 +146,6 @@ export DCV_GRT_MAX_DISPLACEMENT = 70 110
 export PRE_DETAIL_ROUTE_TCL = $(DCV_HOME)/flow/scripts/fill.tcl
 
 # ECO
-# The tile's timing model puts the setup of its scan_in pins below what flat
-# timing finds behind them (the tile's hold buffers take the slow edge of the
-# net from the south edge): at global route the top's own view had -2.4 ps
-# from scan_in[5] and flat timing -27.3 ps. The ECO repairs these sixteen
-# paths against a budget this much tighter than sign-off's 400 ps, the same as
-# the flow's (ps).
-export DCV_ECO_SCAN_MARGIN = 60
 # Hold is repaired in the ECO with a small margin (ps), not the flow's: that
 # margin on the whole routed database would buffer endpoints that meet hold, and
 # each buffer reroutes its nets. On the routed third run sign-off found 17 hold
@@ -174,8 +167,7 @@ export DCV_VT_HOLD_MARGIN = 3
 # (320 ps) move one flavour faster: routing took one inverter driving two
 # tiles' inputs to 330.1 ps on the clean run, where sign-off allows 320 ps.
 export DCV_VT_SLEW_MARGIN = 5
-# Paths to scan_out take this much more setup margin (ps), as the flow gives
-# scan_in (flow/sdc/dcv.flow.sdc): on the clean run
+# Paths to scan_out take this much more setup margin (ps): on the clean run
 # flat timing found -0.5 ps from tile 5's last scan flop to scan_out[5], where
 # the top's view by the tile's timing model met it.
 export DCV_VT_SCAN_OUT_MARGIN = 60

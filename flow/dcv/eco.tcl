@@ -1,14 +1,8 @@
 # ECO ON THE ROUTED TOP
-# The top's repair reads the tile's timing model, whose setup at a scan_in pin
-# leaves out part of what the flat netlist shows: the tile's own hold buffers
-# behind that pin take the slow edge of the long net from the south edge. Flat
-# timing (make flat-timing) then misses setup from scan_in[N] to tile N's first
-# scan flop while the top's own view is at its margin. This stage tightens
-# those sixteen input budgets by DCV_ECO_SCAN_MARGIN for the repair only,
-# gives the register clock pins above the clock slew bound a buffer of their
-# own (flow/dcv/clock_slew.tcl), repairs setup and hold on the routed database
-# with extracted parasitics, and reroutes the nets whose pins were added,
-# resized or moved.
+# Register clock pins above the clock slew bound get a buffer of their own
+# (flow/dcv/clock_slew.tcl), setup and hold are repaired on the routed database
+# with extracted parasitics, and the nets whose pins were added, resized or
+# moved are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -35,14 +29,6 @@ read_spef $::env(RESULTS_DIR)/5_4_before.spef
 # which the parasitics move.
 set ::clock_tree_built 1
 read_sdc $::env(DCV_SDC)
-set margin $::env(DCV_ECO_SCAN_MARGIN)
-set core [at_mean_arrival clk]
-set scan_inputs {}
-for {set tile 0} {$tile < 16} {incr tile} {
-  lappend scan_inputs [get_ports "scan_in\[$tile\]"]
-}
-set_input_delay {*}$core -max [expr { 400 + $margin }] $scan_inputs
-puts "ECO budget: scan_in\[0\] to scan_in\[15\] at 400 + $margin ps against [lindex $core end]"
 source $::env(DCV_SCRIPTS)/clock_slew.tcl
 
 # STATE BEFORE THE REPAIR
@@ -58,9 +44,6 @@ proc eco_report {} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   clock_slew_worst
-  foreach port $::scan_inputs {
-    report_checks -path_delay max -from $port -format end -digits 1
-  }
 }
 eco_report
 
@@ -142,8 +125,7 @@ if { ![design_is_routed] } {
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
-# STATE AFTER THE REPAIR, with the ECO budgets still applied, once the
-# database is written
+# STATE AFTER THE REPAIR, once the database is written
 eco_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report
 
