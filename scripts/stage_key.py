@@ -46,6 +46,11 @@ TILE_FILES = ["rtl/dcv_pkg.sv", "rtl/dcv_clock_gate*.sv", "rtl/dcv_tile*.sv",
               "flow/dcv_tile/*", "flow/scripts/*", "flow/sdc/dcv_tile.*"]
 DCV_FILES = ["rtl/*.sv", "flow/dcv/*", "flow/scripts/*", "flow/sdc/dcv.*",
              "build/flow/views/dcv_tile/*", "build/flow/results/asap7/dcv_tile/base/6_final.gds"]
+# Files that no earlier stage reads. The tile's view script and its constraints
+# are read by tile-views alone, so they join the key of that stage and of the
+# ones after it. The top's hand-off script is read by no stage of the build.
+STAGE_FILES = {"tile-views": ["flow/dcv_tile/views.tcl", "flow/sdc/dcv_tile.views.sdc"]}
+NOT_STAGE_FILES = ["flow/dcv/handoff.tcl"]
 
 # The flow's own scripts and the kit's platform files, and the tools' versions
 TOOL_FILES = [FLOW_HOME + "/Makefile", FLOW_HOME + "/scripts/*.tcl", FLOW_HOME + "/scripts/*.mk",
@@ -66,11 +71,12 @@ def level_of(name):
     raise KeyError_(f"unknown level {name!r} (tile or dcv-VARIANT)")
 
 
-def files_digest(patterns, base):
+def files_digest(patterns, base, leave_out=()):
     digest = hashlib.sha256()
     for pattern in patterns:
         path_pattern = pattern if os.path.isabs(pattern) else os.path.join(base, pattern)
-        found = sorted(p for p in glob.glob(path_pattern) if os.path.isfile(p))
+        found = sorted(p for p in glob.glob(path_pattern)
+                       if os.path.isfile(p) and os.path.relpath(p, base) not in leave_out)
         if not found:
             raise KeyError_(f"no input file matches {pattern}")
         for path in found:
@@ -97,10 +103,15 @@ def tools_digest():
 
 def stage_keys(level):
     stages, patterns = level_of(level)
-    inputs = hashlib.sha256((files_digest(patterns, ROOT) + tools_digest()).encode()).hexdigest()
+    stage_only = [path for paths in STAGE_FILES.values() for path in paths]
+    level_files = files_digest(patterns, ROOT, stage_only + NOT_STAGE_FILES)
+    inputs = hashlib.sha256((level_files + tools_digest()).encode()).hexdigest()
     keys, previous = {}, inputs
     for stage in stages:
-        previous = hashlib.sha256(f"{previous}:{stage}".encode()).hexdigest()
+        text = f"{previous}:{stage}"
+        if stage in STAGE_FILES:
+            text += ":" + files_digest(STAGE_FILES[stage], ROOT)
+        previous = hashlib.sha256(text.encode()).hexdigest()
         keys[stage] = previous
     return stages, keys
 
