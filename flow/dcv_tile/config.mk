@@ -63,9 +63,11 @@ export SLEW_MARGIN = 30
 
 # CLOCK TREE
 # Timing is repaired in the tree's own hook, after the constraints are read again
-# against the built tree, and hold is repaired at the fast corner with 20 ps of
-# margin: the first routed tile kept only 4 ps of its 10, and flat timing
-# across the hierarchy reads hold inside a block a few ps worse than alone.
+# against the built tree, and hold is repaired at the fast corner with 12 ps of
+# margin, here and again at global route. On release 1.0's tile, flat hold at
+# FF on the final database came out at most 10.8 ps below the flow's own slack
+# after the global-route repair, over the endpoints within 25 ps of it, with
+# BUFx2 as the hold buffer (runs/hold_trials.rst).
 export PRE_CTS_TCL = $(TILE_DIR)/clock_wires.tcl
 # The clock gates are clustered in pairs within 20 um, against the tree
 # builder's fours within 50 um, which took the registers' spread at SS from 40
@@ -76,7 +78,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_DIR)/clock_tree.tcl
 export TILE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 
 # ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(SHARED_DIR)/fill.tcl

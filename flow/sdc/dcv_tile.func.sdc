@@ -29,21 +29,31 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
-# control and reset
-set_input_delay {*}$spine -max 550 [get_ports {rst_n ctrl[*]}]
-set_input_delay {*}$spine -min 0 [get_ports {rst_n ctrl[*]}]
+# The data and control inputs come from spine registers over the spine and M6
+# wire, so none arrives earlier than 30 ps after the tile's reference register
+# at SS or FF in either mode (specification, tile input budget). Reset and scan
+# keep 0, since the scan chains' hold stays inside each level.
+set spine_min 30
+
+# reset
+set_input_delay {*}$spine -max 550 [get_ports rst_n]
+set_input_delay {*}$spine -min 0 [get_ports rst_n]
+
+# control
+set_input_delay {*}$spine -max 550 [get_ports {ctrl[*]}]
+set_input_delay {*}$spine -min $spine_min [get_ports {ctrl[*]}]
 
 # activations
 set_input_delay {*}$spine -max 550 [get_ports {act_data[*]}]
-set_input_delay {*}$spine -min 0 [get_ports {act_data[*]}]
+set_input_delay {*}$spine -min $spine_min [get_ports {act_data[*]}]
 
 # weights and requantization parameters
 set_input_delay {*}$spine -max 550 [get_ports {wgt_data[*]}]
-set_input_delay {*}$spine -min 0 [get_ports {wgt_data[*]}]
+set_input_delay {*}$spine -min $spine_min [get_ports {wgt_data[*]}]
 
 # skip voxels
 set_input_delay {*}$spine -max 550 [get_ports {skip_data[*]}]
-set_input_delay {*}$spine -min 0 [get_ports {skip_data[*]}]
+set_input_delay {*}$spine -min $spine_min [get_ports {skip_data[*]}]
 
 # results
 set_output_delay {*}$spine -max 550 [get_ports {result_data[*]}]
