@@ -99,7 +99,7 @@ export SLEW_MARGIN = 30
 # CLOCK TREE
 # The trunk and H-tree are built in the hook ahead of the tree builder, which
 # then builds only the spine's tree. Timing is repaired in the hook after it,
-# against the real constraints, with hold at the fast corner and 15 ps margin.
+# against the real constraints, with hold at the fast corner and 12 ps margin.
 export PRE_CTS_TCL = $(DCV_SCRIPTS)/clock_trunk.tcl
 # Without its own delay buffers ahead of the clock gates, the tree builder left
 # the gates at 292 to 509 ps against 345 to 527 ps (runs/dcv_route.rst).
@@ -122,7 +122,13 @@ export DCV_CLOCK_SLEW_SPAN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DCV_SCRIPTS)/clock_tree.tcl
 export DCV_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Hold margin of the tree's and global route's repairs. On release 1.0's top
+# the repair at global route (15 ps) left 6.5 ps on extracted parasitics, an
+# offset of 8.5 ps, and sign-off and flat timing read the top's own endpoints
+# within 1 ps of the flow's final view once flat timing counts the port budgets
+# from sign-off's register. 12 ps covers that offset and the threshold-flavour
+# ECO's 3 ps (runs/hold_trials.rst).
+export HOLD_SLACK_MARGIN = 12
 # Mean clock insertion over the tile's registers at SS, from its clock pin
 # (tile-final's corner report: 161.2 to 187.5 ps, mean 176.1 ps)
 export DCV_TILE_INSERTION = 176
