@@ -266,3 +266,23 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router); drc PASS on 36 of 77 and 326 of 1,628 windows
      - 4,743.0 um2 of the top's own cells
      - timed_build.rst
+   * - tile (hold trial A: inputs at -min 30, margin 10, BUFx2)
+     - 4a2a40a's constraints on release 1.0's placed tile, 7 threads
+     - GDS, sign-off timing group, flat hold at FF in release 1.0's top
+     - +4.0 (sign-off)
+     - 0
+     - +7.1 (sign-off); tile endpoints flat +7.1
+     - 0
+     - 0 (router)
+     - 3,436.0 um2 of cells, 1,127 hold buffers
+     - hold_trials.rst
+   * - tile (hold trial B: as A, with HB*xp67 at the tree stage)
+     - as trial A
+     - GDS, sign-off timing group, flat hold at FF in release 1.0's top
+     - +31.9 (sign-off)
+     - 0
+     - +6.3 (sign-off); tile endpoints flat +6.3
+     - 0
+     - 0 (router)
+     - 3,458.7 um2 of cells, 1,040 hold cells
+     - hold_trials.rst
