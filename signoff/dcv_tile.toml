@@ -37,14 +37,14 @@ reason = "the result is a ReLU output of an INT8 value, so its sign bit is alway
 # spine register over up to 230 um of wire.
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.55]
+input_ns = [0.02, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# The data and control inputs arrive at least 30 ps after the tile's reference
+# The data and control inputs arrive at least 20 ps after the tile's reference
 # register (specification, tile input budget). Reset and scan keep no early
-# credit, since the top's hold there does not rest on spine wire.
+# credit, since they arrive earlier.
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.55]

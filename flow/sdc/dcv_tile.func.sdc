@@ -30,10 +30,11 @@ source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
 
 # The data and control inputs come from spine registers over the spine and M6
-# wire, so none arrives earlier than 30 ps after the tile's reference register
-# at SS or FF in either mode (specification, tile input budget). Reset and scan
-# keep 0, since the scan chains' hold stays inside each level.
-set spine_min 30
+# wire. In flat timing of release 1.0 the earliest of them reached its tile 24.7
+# ps after the tile's reference register at FF (17.6 ps without the clock
+# reconvergence credit), so the tile takes 20 ps in both modes (specification,
+# tile input budget). Reset and scan keep 0, since they arrive earlier.
+set spine_min 20
 
 # reset
 set_input_delay {*}$spine -max 550 [get_ports rst_n]
