@@ -79,7 +79,7 @@ Margins
 
 - **Tile.** Near the margin, flat hold came out at most 10.8 ps below the flow's slack after global route on release 1.0 (margin 20) and 6.8 ps below on trial A (margin 10), with ``BUFx2`` in both. Flat timing and the tile's sign-off agree within 2.1 ps. We set the margin to 12 ps, which covers the larger offset.
 - **Top.** Against release 1.0's sign-off at FF in ``func``, flat hold is within 0.9 ps on 13,389 of the top's 13,848 timed endpoints. Of the other 459, about 400 are registers behind input ports, which read up to 7.8 ps worse because flat timing counted the port budgets from a tile register, and 57 are result-path registers behind the tiles' ``result_data``, 1.0 to 3.9 ps worse, where the tile view's early clock-to-output was optimistic. Once flat timing counts the budgets from sign-off's register and the views bound the netlist, the offset that matters is the flow's own. Global route's repair at 15 ps left +6.5 ps on extracted parasitics before the threshold-flavour ECO, an offset of 8.5 ps, and that ECO mends the remainder up to 3 ps. We set the margin to 12 ps.
-- **Input budget.** With ``-min 30`` the inputs' hold buffers drop from 1,267 to a few hundred per tile, and flat hold at the input-captured registers stays at +23.7 ps or more at FF in trial A.
+- **Input budget.** With ``-min 30`` the inputs' hold buffers drop from 1,267 to a few hundred per tile, and flat hold at the input-captured registers stays at +23.7 ps or more at FF in trial A. Flat timing of release 1.0 then showed the earliest data input only 24.7 ps after the tile's reference register at FF with its reconvergence credit, and 17.6 ps without it (``runs/tile_input_min.rst``), so 30 ps would be optimistic at that pin. The release 1.1 build takes 20 ps.
 
 Not run
 -------
