@@ -21,9 +21,11 @@ STAMP = date -u '+%Y-%m-%d %H:%M:%S'
 # The tile's sign-off runs beside the top's build, on six cores while the top's
 # stages run on eight, and ends before the top's detailed route takes thirteen.
 # The top's sign-off then runs on 13 cores. Beside it, at a lower priority so
-# that sign-off keeps its cores, run two streams that read only the final
-# databases: the flat timing checks, and the other own checks followed by the
-# hand-off views and power measurement. Once sign-off has ended, the hand-off
+# that sign-off keeps its cores, run three streams that read only the final
+# databases: the flat timing checks, the check of the tile views against flat
+# timing, and the other own checks followed by the hand-off views and power
+# measurement. The hand-off models are checked against the flat sessions once
+# both streams have ended. Once sign-off has ended, the hand-off
 # is published from those views, only if the databases they came from are
 # those that each level's sign-off judged. Each step prints its start and end
 # time.
@@ -40,6 +42,8 @@ signoff:
 	  s=$$?; echo "signoff-dcv: ended $$($(STAMP)), status $$s"; exit $$s ) & dcv=$$!; \
 	( echo "own-checks-flat: started $$($(STAMP))"; $(BESIDE) $(MAKE) --no-print-directory own-checks-flat; \
 	  s=$$?; echo "own-checks-flat: ended $$($(STAMP)), status $$s"; exit $$s ) & flat=$$!; \
+	( echo "own-checks-views: started $$($(STAMP))"; $(BESIDE) $(MAKE) --no-print-directory view-check; \
+	  s=$$?; echo "own-checks-views: ended $$($(STAMP)), status $$s"; exit $$s ) & views=$$!; \
 	echo "own-checks-rest: started $$($(STAMP))"; \
 	$(BESIDE) $(MAKE) --no-print-directory own-checks-rest || status=1; \
 	echo "own-checks-rest: ended $$($(STAMP))"; \
@@ -47,6 +51,8 @@ signoff:
 	$(BESIDE) $(MAKE) --no-print-directory handoff-views || status=1; \
 	echo "handoff-views: ended $$($(STAMP))"; \
 	wait $$flat || status=1; \
+	wait $$views || status=1; \
+	$(MAKE) --no-print-directory view-check-models || status=1; \
 	wait $$dcv || status=1; \
 	echo "handoff-publish: started $$($(STAMP))"; \
 	$(MAKE) --no-print-directory handoff-publish || status=1; \
@@ -160,8 +166,9 @@ signoff-tile:
 signoff-dcv:
 	signoff run signoff/dcv.toml $(SIGNOFF_FLAGS) -D variant=$(DCV_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/dcv$(if $(filter base,$(DCV_VARIANT)),,-$(DCV_VARIANT))
 
-# The own checks on the final databases of both levels, in two streams side
-# by side: the flat timing checks, which take most of the time, and the rest.
+# The own checks on the final databases of both levels, in three streams side
+# by side: the flat timing checks and the view check, which take most of the
+# time, and the rest.
 # Every check runs even when an earlier one fails.
 OWN_CHECKS_FLAT = flat-clock flat-timing
 OWN_CHECKS_REST = check-gating check-vt power-ratios check-channels sim-scan sim-scan-top
@@ -178,8 +185,10 @@ endef
 own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory own-checks-flat & flat=$$!; \
+	$(MAKE) --no-print-directory view-check & views=$$!; \
 	$(MAKE) --no-print-directory own-checks-rest || status=1; \
 	wait $$flat || status=1; \
+	wait $$views || status=1; \
 	exit $$status
 
 own-checks-flat:

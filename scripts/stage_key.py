@@ -46,10 +46,11 @@ TILE_FILES = ["rtl/dcv_pkg.sv", "rtl/dcv_clock_gate*.sv", "rtl/dcv_tile*.sv",
               "flow/dcv_tile/*", "flow/scripts/*", "flow/sdc/dcv_tile.*"]
 DCV_FILES = ["rtl/*.sv", "flow/dcv/*", "flow/scripts/*", "flow/sdc/dcv.*",
              "build/flow/views/dcv_tile/*", "build/flow/results/asap7/dcv_tile/base/6_final.gds"]
-# Files that no earlier stage reads. The tile's view script and its constraints
-# are read by tile-views alone, so they join the key of that stage and of the
+# Files that no earlier stage reads. The tile's view script, its constraints and
+# the measurement it sources are read by tile-views alone, so they join the key of that stage and of the
 # ones after it. The top's hand-off script is read by no stage of the build.
-STAGE_FILES = {"tile-views": ["flow/dcv_tile/views.tcl", "flow/sdc/dcv_tile.views.sdc"]}
+STAGE_FILES = {"tile-views": ["flow/dcv_tile/views.tcl", "flow/sdc/dcv_tile.views.sdc",
+                              "scripts/view_check_margins.tcl"]}
 NOT_STAGE_FILES = ["flow/dcv/handoff.tcl"]
 
 # The flow's own scripts and the kit's platform files, and the tools' versions
