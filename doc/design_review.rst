@@ -82,3 +82,28 @@ The plan was reviewed against the requirements before any design work, and again
      - serious
      - A core reset leaves the port side intact. ``reg_ack`` is held until ``reg_req`` falls, and only a request not yet acknowledged is forwarded again after the reset.
      - ``reset_core`` (master holding ``reg_req`` across the reset)
+   * - R11-1
+     - A 10 ps hold margin taken from the flow-to-sign-off offset of ``BUFx2`` chains leaves about -4 ps flat at FF. Release 1.0's flat worst is +1.2 ps at ``coarse_tdata[59]`` with 15 ps, flat timing counts the port budgets from a register 11.7 ps away from sign-off's, and ``HB4xp67`` slows by about 4.3 ps per fF against 1.4 for ``BUFx2``.
+     - serious
+     - Each level's margin comes from the offset between the flow's last repair and flat timing, measured with the cells that the repair then uses. The kit's hold buffers and the margin were tried on routed tiles carried into flat timing at FF. ``BUFx2`` stays, and both levels take 12 ps. Flat timing counts the port budgets from sign-off's register.
+     - ``runs/hold_trials.rst`` (trials A and B, flat at FF in release 1.0's top; release 1.0's offsets of both levels), ``runs/tile_input_min.rst`` (flat reference), ``make flat-timing`` at SS and FF in both modes on the release 1.1 build
+   * - R11-2
+     - A tile view written at the slew that the top gives today (265 ps at ``scan_in[0]``, where the first hold buffer takes 84.9 ps against 30.0 ps at a sharp edge) is optimistic in hold once the top's repair sharpens that edge, and a check at the same slew passes by construction.
+     - serious
+     - Setup and the late clock-to-output are written at ``max_transition`` (320 ps), hold and the early clock-to-output at the kit's first slew index (5 ps), with the derates counted, for the tile views and the hand-off models alike.
+     - ``make view-check`` (every tile pin, setup at SS and hold at FF, both modes) and ``make view-check-models`` (every port of ``dcv`` at both slew ends), with release 1.0's views as failing cases in ``runs/view_check.rst`` and an old-style view and a 270 ps hold view in ``make view-check-cases``
+   * - R11-3
+     - A tile data-input ``-min`` of 30 ps fails the tile's own ``sdc`` check under the ``"*"`` port entry ``[0.0, 0.55]``, and loosening ``"*"`` also loosens ``scan_in``, which is -5.0 ps without its hold chain. Nothing ties the figure to the top's earliest arrival in both modes and at SS and FF.
+     - serious
+     - Named port entries keep ``scan_in``, ``scan_en`` and ``rst_n`` at 0. The figure, 20 ps, is derived from the top's earliest arrival at the tile pins against the tile's reference register in both modes at SS and FF, and written once in each tile constraint file. Flat timing fails when the top delivers less.
+     - the tile's ``sdc`` check (20 of 20 items on the trials' sign-off timing group), the budget check in ``make flat-timing`` with its failing case in ``make flat-fail``, ``runs/tile_input_min.rst``
+   * - R11-4
+     - Gate-level tile activity lowers full-load power, so the idle ratio (7.4% at SS) may pass 15% and the top's share may push the half-masked ratio past 62%. Sign-off counts all 16 tiles at tile 0's 10.89 mW, so no per-tile sum can match its total within a few percent.
+     - serious
+     - Every tile is simulated at gate level from its own pin dump, tile 0 is compared with sign-off's tile figure, the ratios stay at SS, and a miss is a design item fixed at its cause.
+     - ``make power-ratios`` by the new method on release 1.0's databases (``runs/power_method.rst``) and on the release 1.1 build
+   * - R11-5
+     - Halving the hold buffers takes about 3.7% off a tile's cell area and up to 8% off the top's, beyond ``record``'s 2%, so the clean build's release run fails ``record`` if the figures are renewed only after it.
+     - serious
+     - A full 1.1 build is recorded in its own sign-off folder and committed first, then the clean build runs at that commit and must repeat its databases.
+     - ``record`` in the clean build's release runs of both levels

@@ -43,8 +43,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # The data and control inputs arrive at least 20 ps after the tile's reference
-# register (specification, tile input budget). Reset and scan keep no early
-# credit, since they arrive earlier.
+# register (specification, tile input budget). The scan inputs arrive before
+# it, and the reset, one pin a tile, keeps its own hold buffers.
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.55]
