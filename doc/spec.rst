@@ -219,6 +219,28 @@ Power targets: idle standard-cell power at most 15% of full load, the half-maske
 
 Size estimates: 26,000 cells a tile and 14,000 of the top's own, 430,000 placed. The ceilings on the synthesized count are twice each estimate, 52,000 cells a tile and 28,000 of the top's own, because synthesis settings alone move the count by about half. The lane count is the sizing parameter ``LANES``, planned at 32 (16 to 32 allowed, and at 16 a tap would take two cycles). The first synthesis gave 24,569 cells a tile at 32 lanes and 17,887 of the top's own in the placement runs, about 411,000 in all before clock tree and repair buffers, so ``LANES`` stays at 32. The frozen RTL synthesizes to 25,765 cells a tile, because each lane's product register stands alone.
 
+Tile input budget
+-----------------
+
+The top launches every data and control input of a tile (``act_data``, ``wgt_data``, ``skip_data`` and ``ctrl``) from a spine register. The tile's constraints count these inputs from the tile's reference register, the register that ``at_mean_arrival`` picks when the tile is timed alone at one corner, and give them a minimum input delay, the tile input budget. The budget is 20 ps in both modes and at every corner. It is set once, as ``spine_min`` in the tile's constraints.
+
+Timed alone, the tile launches such an input at the reference register's early clock latency from the tile's clock pin, plus the budget. The budget must never make this launch later than the data arrives in flat timing, counted from the clock edge at the tile's clock pin. Flat timing links the tile netlists into the routed top and, for every data and control pin of every tile instance, in both modes and at SS and FF, takes the budget that the top delivers as:
+
+- the pin's earliest data arrival, with the early derates,
+- less the latest clock arrival at the tile's clock pin, with the late derates, taken at the earliest load of the clock net inside the tile,
+- less the reference register's early clock latency from the tile's clock pin, in a session of the tile alone at the same corner,
+- plus the clock reconvergence pessimism that the flat hold check removes for the clock path shared by the launching register and the tile.
+
+OpenSTA keeps a separate arrival for each launching register's clock path, so every arrival takes the credit of its own common clock path, as the hold check does. Flat timing fails when the least of these figures falls below the budget in the tile's constraints of the mode.
+
+On release 1.0's databases the least figure is 24.7 ps, at FF in both modes, on ``wgt_data[1]`` of tile 2, with 7.13 ps of credit. Every spine register that drives a tile input parts from the tile's clock path at ``clock_trunk_2``. The inner tiles set the figure, because their row registers stand close by in the spine and the register's clock-to-output and a short wire only just cover the derates on the two clock latencies. The outer tiles keep at least 39.6 ps at FF, and every pin keeps at least 70.0 ps at SS.
+
+Reset and scan keep a minimum input delay of 0:
+
+- ``scan_en`` is held constant in both modes, so no path starts at it.
+- The scan inputs do not come from spine registers, and they arrive before the reference register. ``scan_in[0]`` of tile t is driven from the top's ``scan_in[t]``, which itself has a minimum input delay of 0. By the figure above it gets only 4.8 ps at FF on tile 10, which is still before the late clock at that tile's reference register in flat timing. ``scan_in[1]`` comes from the tile's own ``scan_out[0]``, launched inside the tile, so the figure does not apply to it.
+- ``rst_n`` gets at least 75.6 ps at FF, but it is one pin a tile, and each tile keeps its own short hold chain behind it, so a budget would save next to nothing there. The flat check covers the data and control pins only.
+
 RTL freeze
 ----------
 
