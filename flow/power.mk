@@ -22,12 +22,13 @@ POWER_PYTHON = openroad -no_splash -exit -python
 POWER_ARGS = --top-netlist $(POWER_TOP_NETLIST) --top-spef "$(POWER_TOP_SPEF)" \
   --tile-netlist $(POWER_TILE_NETLIST) --tile-spef "$(POWER_TILE_SPEF)" \
   --limits $(POWER_LIMITS) --corner $(POWER_CORNER) --min-flop-coverage $(POWER_FLOP_COVERAGE) \
-  --work $(POWER_WORK) $(addprefix --rtl ,$(POWER_RTL))
+  --work $(POWER_WORK) --threads 2 $(addprefix --rtl ,$(POWER_RTL))
 CHANNEL_CONFIGS = $(CURDIR)/flow/dcv/config.mk $(CURDIR)/flow/dcv_tile/config.mk
 
 .PHONY: power-ratios check-channels power-fail
 
-# Three testbench runs, annotated on both netlists and analysed in one session
+# Three testbench runs of the RTL, each with 16 gate-level runs of the final
+# tile netlist driven from the tiles' pins, analysed in one session
 power-ratios:
 	python3 scripts/power_ratios.py $(POWER_ARGS)
 
@@ -36,9 +37,12 @@ check-channels:
 
 # BAD INPUTS
 # The limits test judges the figures of the last power-ratios run, which must
-# exist. The channel test moves one tile of the top database into a channel
-# narrower than the plan. Each failure must name the broken figure, since the
-# same status can come from another figure.
+# exist. The tile tests run a tile netlist with two result bits swapped
+# against tile 0's pins of that run's half-masked job, and judge its figures
+# with one tile pin left without gate-level activity. The channel test moves
+# one tile of the top database into a channel narrower than the plan. Each
+# failure must name the broken figure, since the same status can come from
+# another figure.
 power-fail:
 	@test -f $(POWER_WORK)/figures.json || (echo "No $(POWER_WORK)/figures.json: run power-ratios first" && false)
 	mkdir -p $(POWER_WORK)/bad
@@ -46,6 +50,14 @@ power-fail:
 	  --min-flop-coverage $(POWER_FLOP_COVERAGE) --limits tests/cases/power/tight_limits.toml > $(POWER_WORK)/bad/limits.log; test $$? -eq 1
 	grep -q '^idle_pct .* FAIL' $(POWER_WORK)/bad/limits.log
 	grep -q '^mask_pct .* FAIL' $(POWER_WORK)/bad/limits.log
+	python3 tests/cases/power/swap_result_bits.py $(POWER_TILE_NETLIST) $(POWER_WORK)/bad/swapped_tile.v
+	python3 scripts/power_tiles.py --netlist $(POWER_WORK)/bad/swapped_tile.v --figures $(POWER_WORK)/figures.json \
+	  --run mask --tile 0 --work $(POWER_WORK)/bad/tile > $(POWER_WORK)/bad/tile.log; test $$? -eq 2
+	grep -q '^ERROR tile run: tile0: gate-level outputs differ from the RTL run, first at' $(POWER_WORK)/bad/tile.log
+	python3 tests/cases/power/drop_tile_pins.py $(POWER_WORK)/figures.json $(POWER_WORK)/bad/dropped_pin.json
+	python3 scripts/power_ratios.py --figures $(POWER_WORK)/bad/dropped_pin.json \
+	  --min-flop-coverage $(POWER_FLOP_COVERAGE) > $(POWER_WORK)/bad/pins.log; test $$? -eq 2
+	grep -q '^ERROR .*idle: 1 of .* cell pins of g_tile\[5\].u_tile took no activity' $(POWER_WORK)/bad/pins.log
 	python3 scripts/power_ratios.py $(POWER_ARGS) --top-netlist $(POWER_WORK)/bad/missing.v \
 	  --work $(POWER_WORK)/bad; test $$? -eq 2
 	$(POWER_PYTHON) tests/cases/channels/narrow_channel.py $(POWER_TOP_ODB) $(POWER_WORK)/bad/narrow_channel.odb

@@ -142,8 +142,8 @@ def main():
               "register pin (-reference_pin).",
               "  They hold for this database only, and give times in ps and capacitances in fF, the units of "
               "the kit's Liberty views.",
-              "- Power is reported at TT, the corner of sign-off's power check, on activity from the RTL "
-              "simulation (power/summary.rpt).",
+              "- Power is reported at TT, the corner of sign-off's power check, on activity from gate-level "
+              "runs of each tile and from the RTL simulation for the top (power/summary.rpt).",
               "- The top's IR drop was computed with each rail fed at the bump pattern that the integration notes "
               "assume (Power):",
               "  bumps on a 50 um grid, each reaching the M9 straps through a 16 um pad. The SoC's own drop to the "

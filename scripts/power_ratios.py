@@ -4,14 +4,14 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+import power_tiles as tiles
+from power_tiles import FLOW_HOME, ROOT, CannotRun, run_command
+
 RUNS = ("workload", "idle", "mask")
 KINDS = ("flop", "clock_gate", "sram", "port")
 FLOP_COVERAGE_MIN = 95.0
@@ -24,24 +24,6 @@ FLOP_COVERAGE_MIN = 95.0
 VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-fno-gate", "--trace-saif",
                    "--trace-max-width", "0", "--trace-max-array", "32"]
 MODELS = ["tests/tile/ICGx2_ASAP7_75t_L.sv", "tests/reset/fakeram_256x128.v", "tests/reset/fakeram_256x64.v"]
-
-SAIF_NET = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\) \(TB \d+\) \(TC (\d+)\)\)$")
-SAIF_HEADER = re.compile(r"^\s*\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER|DATE|VENDOR|VERSION)\b.*\)$")
-TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
-
-
-class CannotRun(Exception):
-    pass
-
-
-def run_command(command, log, timeout, cwd=ROOT, env=None):
-    with open(log, "w") as stream:
-        try:
-            result = subprocess.run(command, cwd=cwd, env=env, stdout=stream, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
-        except subprocess.TimeoutExpired:
-            raise CannotRun(f"{command[0]} timed out after {timeout} s, see {log}")
-    return result.returncode
 
 
 # SIMULATION
@@ -91,68 +73,28 @@ def window(log, run):
 
 def simulate(binary, work, run):
     # The window is read from a full run first. The second run, which is
-    # deterministic, dumps that window alone and stops at its end.
+    # deterministic, dumps that window alone, writes every tile's pins from
+    # time zero and stops at the window's end.
     full_log = work / f"{run}_run.log"
     if run_command([str(binary), f"+test={run}"], full_log, 600) != 0:
         raise CannotRun(f"{run} run exited with an error, see {full_log}")
     start, end = window(full_log, run)
     saif = work / f"{run}.saif"
+    pins = work / f"{run}_pins"
     dump_log = work / f"{run}_dump.log"
     saif.unlink(missing_ok=True)
+    shutil.rmtree(pins, ignore_errors=True)
+    pins.mkdir()
     if run_command([str(binary), f"+test={run}", f"+dump_from_ns={start}", f"+dump_to_ns={end}",
-                    f"+dump_file={saif}"], dump_log, 600) != 0:
+                    f"+dump_file={saif}", f"+pin_dump={pins}"], dump_log, 600) != 0:
         raise CannotRun(f"{run} dump run exited with an error, see {dump_log}")
     text = dump_log.read_text()
     if not re.search(rf"^FIGURE {run}_from_ns {start}$", text, re.M) or f"DUMP {start} {end}" not in text:
         raise CannotRun(f"the {run} dump run did not repeat the window {start} to {end} ns, see {dump_log}")
-    return start, end, saif
-
-
-# ACTIVITY
-def saif_activity(saif, start, end, output):
-    """Toggle density (per second) and duty of every bit under the design, over the window."""
-    scale, stack, counts = None, [], {}
-    with open(saif) as stream:
-        for number, line in enumerate(stream, 1):
-            text = line.strip()
-            if not text or text.startswith("//") or SAIF_HEADER.match(line):
-                continue
-            if text == "(SAIFILE":
-                stack.append(None)
-            elif text.startswith("(INSTANCE "):
-                stack.append(text.split(None, 1)[1])
-            elif text == "(NET":
-                stack.append(None)
-            elif text == ")":
-                if not stack:
-                    raise CannotRun(f"{saif}:{number}: unbalanced parenthesis")
-                stack.pop()
-            elif match := re.match(r"^\(TIMESCALE (\d+)\s*(\w+)\)$", text):
-                scale = int(match.group(1)) * TIME_UNITS[match.group(2)]
-            elif text.startswith("(DURATION "):
-                continue
-            elif match := SAIF_NET.match(line):
-                scopes = [scope for scope in stack if scope]
-                if scopes[:2] != ["dcv_tb", "dut"]:
-                    continue
-                name = ".".join(scopes[2:] + [match.group(1).replace("\\", "")])
-                counts[name] = (int(match.group(4)), int(match.group(3)))
-            else:
-                raise CannotRun(f"{saif}:{number}: unparsed line '{text[:80]}'")
-    if scale is None or stack:
-        raise CannotRun(f"{saif} has no time scale or is cut short")
-    length = round((end - start) * 1e-9 / scale)
-    toggles = 0
-    with open(output, "w") as stream:
-        for name, (count, high) in counts.items():
-            # A bit that is high when the dump starts counts one false toggle
-            if high >= length:
-                count = 0
-            toggles += count
-            stream.write(f"{name} {count / (length * scale):.6e} {min(high / length, 1.0):.6f}\n")
-    if not counts or toggles == 0:
-        raise CannotRun(f"{saif} holds no activity under dcv_tb.dut")
-    return len(counts)
+    written = sorted(path.name for path in pins.glob("tile*.pins"))
+    if len(written) != tiles.TILES:
+        raise CannotRun(f"the {run} dump run wrote {len(written)} of {tiles.TILES} tile pin dumps in {pins}")
+    return start, end, saif, pins
 
 
 # POWER
@@ -174,7 +116,7 @@ def run_sta(arguments, activities, work, script="power_ratios.tcl"):
         "POWER_TILE_NETLIST": str(arguments.tile_netlist),
         "POWER_TILE_SPEF": str(arguments.tile_spef or ""),
         "POWER_SDC": str(arguments.sdc),
-        "POWER_RUNS": " ".join(f"{run} {activities[run]}" for run in RUNS),
+        "POWER_RUNS": " ".join(f"{run} {activities[run][0]} {activities[run][1]}" for run in RUNS),
         "POWER_WORK": str(work),
     })
     log = work / "sta.log"
@@ -187,7 +129,7 @@ def run_sta(arguments, activities, work, script="power_ratios.tcl"):
 
 
 def sta_figures(text):
-    figures = {"srams": {}, "annotated": {}, "power": {}}
+    figures = {"srams": {}, "annotated": {}, "power": {}, "tile_pins": {}}
     for line in text.splitlines():
         fields = line.split()
         if not fields:
@@ -200,11 +142,40 @@ def sta_figures(text):
             figures["annotated"].setdefault(fields[1], {})[fields[2]] = [int(fields[3]), int(fields[4])]
         elif fields[0] == "POWER" and len(fields) == 7:
             figures["power"].setdefault(fields[1], {})[fields[2]] = [float(value) * 1e3 for value in fields[3:]]
+        elif fields[:2] == ["TILE", "PINS"] and len(fields) == 6:
+            figures["tile_pins"].setdefault(fields[2], {})[fields[3]] = [int(fields[4]), int(fields[5])]
     for run in RUNS:
         for group in ("total", "macro", "tiles"):
             if group not in figures["power"].get(run, {}):
                 raise CannotRun(f"sta gave no {group} power for the {run} run")
     return figures
+
+
+def measure(arguments, work, script="power_ratios.tcl"):
+    """RTL runs of the three tests, gate-level runs of the 16 tiles, and the timer's power of each run."""
+    work.mkdir(parents=True, exist_ok=True)
+    binary = build_bench(work, arguments.threads, arguments.rtl)
+    tile_bench = tiles.build_tile_bench(work / "tiles", arguments.threads, arguments.tile_netlist)
+    with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
+        dumps = dict(zip(RUNS, pool.map(lambda run: simulate(binary, work, run), RUNS)))
+    activities, tile_runs = {}, {}
+    for run, (start, end, saif, pins) in dumps.items():
+        activity = work / f"{run}.activity"
+        bits = tiles.saif_activity(saif, start, end, activity, ("dcv_tb", "dut"))
+        tile_folder, compared, nets = tiles.tile_runs(tile_bench, work / "tiles", run, start, end, pins,
+                                                      arguments.threads)
+        activities[run] = (activity, tile_folder)
+        tile_runs[run] = {"compared": compared, "nets": nets}
+        print(f"{run}: window {start} to {end} ns, {bits} simulated bits of the RTL; 16 gate-level tile runs equal "
+              f"to the RTL on {min(compared)} to {max(compared)} cycles")
+    text = run_sta(arguments, activities, work, script)
+    figures = sta_figures(text)
+    figures["windows"] = {run: dumps[run][:2] for run in RUNS}
+    figures["tile_runs"] = tile_runs
+    figures["inputs"] = {name: str(getattr(arguments, name)) for name in
+                         ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "sdc", "corner")}
+    figures["inputs"]["rtl"] = " ".join(str(path) for path in arguments.rtl) or "designs/dcv.json"
+    return figures, text
 
 
 def macro_power(signoff):
@@ -296,25 +267,36 @@ def report(table, figures, means):
           f"{means['mask_active']:.2f} mW active and {means['mask_masked']:.2f} mW masked "
           f"({100 * means['mask_masked'] / means['mask_active']:.1f}% of active)")
     print()
-    print("Annotated from the RTL simulation (annotated / total)")
+    print("Power of each tile in mW, from its own gate-level run")
+    print(f"{'tile':>4} " + " ".join(f"{run:>9}" for run in RUNS))
+    for tile in range(tiles.TILES):
+        name = f"g_tile[{tile}].u_tile"
+        print(f"{tile:>4} " + " ".join(f"{figures['power'][run][name][3]:9.3f}" for run in RUNS))
+    print()
+    print("The top's points annotated from the RTL run (annotated / total)")
     for run in RUNS:
         counts = figures["annotated"][run]
         print(f"{run:<9} " + "  ".join(f"{kind} {counts[kind][0]}/{counts[kind][1]}" for kind in KINDS))
+    print("Tile cell pins annotated from the gate-level runs, and cycles compared with the RTL (fewest of 16 tiles)")
+    for run in RUNS:
+        annotated = sum(pins[0] for pins in figures["tile_pins"][run].values())
+        total = sum(pins[1] for pins in figures["tile_pins"][run].values())
+        print(f"{run:<9} pins {annotated}/{total}  cycles {min(figures['tile_runs'][run]['compared'])}")
 
 
 def tile_means(figures):
     """Mean tile power in mW of each run, and of the half-masked job's active and masked tiles."""
     means = {}
     for run in RUNS:
-        tiles = {int(re.search(r"\[(\d+)\]", name).group(1)): values[3]
+        power = {int(re.search(r"\[(\d+)\]", name).group(1)): values[3]
                  for name, values in figures["power"][run].items() if name.startswith("g_tile[")}
-        if len(tiles) != 16:
-            raise CannotRun(f"sta gave the power of {len(tiles)} of 16 tiles for the {run} run")
-        means[run] = sum(tiles.values()) / 16
+        if len(power) != 16:
+            raise CannotRun(f"sta gave the power of {len(power)} of 16 tiles for the {run} run")
+        means[run] = sum(power.values()) / 16
         if run == "mask":
             # MASK 0x0000FF00 stops channels 8 to 15, and tile t owns channel t
-            means["mask_active"] = sum(tiles[tile] for tile in range(8)) / 8
-            means["mask_masked"] = sum(tiles[tile] for tile in range(8, 16)) / 8
+            means["mask_active"] = sum(power[tile] for tile in range(8)) / 8
+            means["mask_masked"] = sum(power[tile] for tile in range(8, 16)) / 8
     return means
 
 
@@ -323,8 +305,19 @@ def coverage(figures, minimum):
         annotated, total = figures["annotated"][run]["flop"]
         share = 100.0 * annotated / total if total else 0.0
         if share < minimum:
-            raise CannotRun(f"{run}: only {annotated} of {total} flops ({share:.1f}%) matched a simulated "
-                            f"register, below {minimum:.0f}%")
+            raise CannotRun(f"{run}: only {annotated} of {total} of the top's flops ({share:.1f}%) matched a "
+                            f"simulated register, below {minimum:.0f}%")
+    # Every connected pin of every tile cell must take its activity from the tile's own run
+    if "tile_runs" not in figures or "tile_pins" not in figures:
+        raise CannotRun("the figures hold no gate-level tile runs")
+    for run in RUNS:
+        pins = figures["tile_pins"].get(run, {})
+        if len(pins) != tiles.TILES or len(figures["tile_runs"][run]["compared"]) != tiles.TILES:
+            raise CannotRun(f"{run}: gate-level activity of {len(pins)} of {tiles.TILES} tiles")
+        for tile, (annotated, total) in sorted(pins.items()):
+            if annotated != total or total == 0:
+                raise CannotRun(f"{run}: {total - annotated} of {total} cell pins of {tile} took no activity "
+                                "from its gate-level run")
 
 
 def main():
@@ -348,7 +341,7 @@ def main():
                         "from other RTL")
     parser.add_argument("--min-flop-coverage", type=float, default=FLOP_COVERAGE_MIN,
                         help="least share of flops, in percent, that must match a simulated register")
-    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
     for name in ("top_spef", "tile_spef"):
         if str(getattr(arguments, name)) in ("", "."):
@@ -377,22 +370,8 @@ def main():
         if arguments.figures:
             figures = json.loads(arguments.figures.read_text())
         else:
-            work = arguments.work
-            work.mkdir(parents=True, exist_ok=True)
-            binary = build_bench(work, arguments.threads, arguments.rtl)
-            with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-                dumps = dict(zip(RUNS, pool.map(lambda run: simulate(binary, work, run), RUNS)))
-            activities = {}
-            for run, (start, end, saif) in dumps.items():
-                activities[run] = work / f"{run}.activity"
-                bits = saif_activity(saif, start, end, activities[run])
-                print(f"{run}: window {start} to {end} ns, {bits} simulated bits")
-            figures = sta_figures(run_sta(arguments, activities, work))
-            figures["windows"] = {run: dumps[run][:2] for run in RUNS}
-            figures["inputs"] = {name: str(getattr(arguments, name)) for name in
-                                 ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "sdc", "corner")}
-            figures["inputs"]["rtl"] = " ".join(str(path) for path in arguments.rtl) or "designs/dcv.json"
-            (work / "figures.json").write_text(json.dumps(figures, indent=1))
+            figures, _ = measure(arguments, arguments.work)
+            (arguments.work / "figures.json").write_text(json.dumps(figures, indent=1))
         coverage(figures, arguments.min_flop_coverage)
         table = groups(figures, macro_mw)
         means = tile_means(figures)

@@ -30,16 +30,28 @@ report_parasitic_annotation
 # CONSTRAINTS
 read_sdc $::env(POWER_SDC)
 
-# ANNOTATION POINTS
-# Register outputs, clock gate outputs, SRAM read data and input ports carry
-# the simulated activity. Each point is keyed by its RTL name, in which the
-# netlist's hierarchy divider and escapes are replaced by dots.
+# ANNOTATION POINTS OF THE TOP
+# The top's register outputs, clock gate outputs, SRAM read data and input
+# ports carry the RTL run's activity. Each point is keyed by its RTL name, in
+# which the netlist's hierarchy divider and escapes are replaced by dots. The
+# tiles' cells take the activity of their own gate-level runs instead.
 proc rtl_name { object } {
   return [string map {\\ "" / .} [get_full_name $object]]
 }
 
+set tile_names {}
+foreach tile $tiles {
+  dict set tile_names [get_full_name $tile] 1
+}
+proc in_tile { cell } {
+  return [dict exists $::tile_names [lindex [split [get_full_name $cell] /] 0]]
+}
+
 set points {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  if { [in_tile $cell] } {
+    continue
+  }
   set pin [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
   lappend points [list clock_gate [rtl_name $cell].GCLK $pin 0]
 }
@@ -53,7 +65,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
 set flops 0
 foreach cell [all_registers -edge_triggered -cells] {
   set master [get_property $cell ref_name]
-  if { [string match fakeram* $master] } {
+  if { [string match fakeram* $master] || [in_tile $cell] } {
     continue
   }
   incr flops
@@ -75,6 +87,34 @@ foreach port [all_inputs] {
   }
 }
 puts "FLOPS $flops"
+
+# TILE NETS
+# In a zero-delay run a cell pin has the activity of its net, so the connected
+# leaf pins of each tile are gathered under the tile's own name of their net,
+# escapes removed, as the tile's gate-level run names it.
+foreach cell [get_cells -hierarchical *] {
+  set tile [lindex [split [get_full_name $cell] /] 0]
+  if { [dict exists $tile_names $tile] && [get_full_name $cell] != $tile } {
+    lappend tile_cells($tile) $cell
+  }
+}
+set tile_pins {}
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  set first [string length $name/]
+  set count 0
+  foreach pin [get_pins -of_objects $tile_cells($name)] {
+    if { [get_property $pin direction] == "internal" || [$pin is_pwr_gnd] || [$pin net] == "NULL" } {
+      continue
+    }
+    set net [string map {\\ ""} [string range [get_full_name [$pin net]] $first end]]
+    lappend tile_net_pins($name,$net) $pin
+    incr count
+  }
+  dict set tile_pins $name $count
+}
+unset tile_cells
+
 dict for {master count} $srams {
   puts "SRAM $master $count"
 }
@@ -82,7 +122,7 @@ dict for {master count} $srams {
 # RUNS
 set scene [sta::cmd_scene]
 set per_second [sta::time_ui_sta 1.0]
-foreach {run activity_file} $::env(POWER_RUNS) {
+foreach {run activity_file tile_folder} $::env(POWER_RUNS) {
   array unset activity
   set stream [open $activity_file]
   while { [gets $stream line] >= 0 } {
@@ -124,6 +164,27 @@ foreach {run activity_file} $::env(POWER_RUNS) {
       set count [dict get $annotated($run) $kind]
     }
     puts "ANNOTATED $run $kind $count [dict get $totals($run) $kind]"
+  }
+
+  # Every net of the 16 tiles, from their gate-level runs. Each tile net
+  # appears once in its file, so the pins set add up to the tile's count
+  # only when none is left out.
+  foreach tile $tiles {
+    set name [get_full_name $tile]
+    regexp {\[(\d+)\]} $name -> tile_number
+    set stream [open $tile_folder/tile$tile_number.activity]
+    set pins_set 0
+    while { [gets $stream line] >= 0 } {
+      lassign $line net density duty
+      if { [info exists tile_net_pins($name,$net)] } {
+        foreach pin $tile_net_pins($name,$net) {
+          sta::set_power_pin_activity $pin $density $duty
+          incr pins_set
+        }
+      }
+    }
+    close $stream
+    puts "TILE PINS $run $name $pins_set [dict get $tile_pins $name]"
   }
 
   # Groups in W: internal, switching, leakage and total

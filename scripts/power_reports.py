@@ -8,7 +8,6 @@ import re
 import shutil
 import sys
 import tomllib
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import power_ratios as ratios
@@ -54,23 +53,9 @@ def measure(arguments):
     work = arguments.work
     work.mkdir(parents=True, exist_ok=True)
     gating = clock_gating(arguments.top_odb, arguments.tile_odb, work)
-    binary = ratios.build_bench(work, arguments.threads, arguments.rtl)
-    with ThreadPoolExecutor(max_workers=arguments.threads) as pool:
-        dumps = dict(zip(RUNS, pool.map(lambda run: ratios.simulate(binary, work, run), RUNS)))
-    activities = {}
-    for run, (start, end, saif) in dumps.items():
-        activities[run] = work / f"{run}.activity"
-        bits = ratios.saif_activity(saif, start, end, activities[run])
-        print(f"{run}: window {start} to {end} ns, {bits} simulated bits")
-
-    text = ratios.run_sta(arguments, activities, work, "power_reports.tcl")
+    figures, text = ratios.measure(arguments, work, "power_reports.tcl")
     if "REPORTS DONE" not in text:
         raise CannotRun(f"sta did not finish the reports, see {work / 'sta.log'}")
-    figures = ratios.sta_figures(text)
-    figures["windows"] = {run: dumps[run][:2] for run in RUNS}
-    figures["inputs"] = {name: str(getattr(arguments, name)) for name in
-                         ("top_netlist", "top_spef", "tile_netlist", "tile_spef", "sdc", "corner")}
-    figures["inputs"]["rtl"] = " ".join(str(path) for path in arguments.rtl) or "designs/dcv.json"
     figures["digests"] = {name: sha256(getattr(arguments, name)) for name in
                           ("top_netlist", "top_spef", "tile_netlist", "tile_spef")}
     figures["gating"] = gating
@@ -137,9 +122,15 @@ def run_report(figures, run, macro_mw):
     annotated = ", ".join(f"{kind.replace('_', ' ')} {counts[kind][0]} of {counts[kind][1]}" for kind in ratios.KINDS)
     lines = [f"Alkmaar-DCV power: {TITLES[run]}", ""]
     lines += header(figures)
-    lines += [f"{'activity':<13}RTL simulation from {start} to {end} ns, set on the outputs of registers, clock gates "
-              "and SRAMs and on the inputs",
-              f"{'':<13}({annotated}) and carried through the logic by the timer", "",
+    compared = figures["tile_runs"][run]["compared"]
+    pins = figures["tile_pins"][run].values()
+    lines += [f"{'activity':<13}from {start} to {end} ns; each tile from a zero-delay run of its final netlist driven by "
+              "its pins in the RTL run",
+              f"{'':<13}(outputs equal to the RTL on {min(compared)} to {max(compared)} cycles, "
+              f"{sum(pin[0] for pin in pins)} of {sum(pin[1] for pin in pins)} cell pins annotated);",
+              f"{'':<13}the top from the RTL run, set on the outputs of its registers, clock gates and SRAMs and on "
+              "the inputs",
+              f"{'':<13}({annotated}) and carried through its logic by the timer", "",
               "Power by level in mW"]
     lines += table(levels(figures, run, macro_mw), "level")
     lines += ["", "Power by group in mW, both levels together"]
@@ -182,15 +173,18 @@ def summary(figures, limits, macro_mw, signoff_mw):
               "SRAM power is an estimate: the kit's abstract fakeram Liberty view, one typical view read at every "
               "corner, plus the",
               f"specification figure for each macro ({srams_text(figures, macro_mw)}).",
-              "Register, clock-gate, SRAM-output and input activity comes from the RTL simulation; the timer "
-              "propagates it through",
-              "the combinational logic without glitches. Most of the tiles' power is in that logic, so it is "
-              "the least certain part.",
-              "The figures serve the ratios between the runs."]
+              "Every net of the 16 tiles takes its activity from a zero-delay gate-level run of the tile, so "
+              "glitches are left out.",
+              "The top's register, clock-gate, SRAM-output and input activity comes from the RTL run, and the "
+              "timer propagates it",
+              "through the top's own logic."]
     if signoff_mw is not None:
+        whole = table_["workload"]["whole"]
         lines += [f"Sign-off's power check gives {signoff_mw:.1f} mW for the same workload at its corner, from a "
                   "gate-level simulation of the top",
-                  "with each tile at the figure of its own sign-off."]
+                  "with each tile at the figure of its own sign-off (tile 0, over the whole run). The full-load "
+                  f"figure above is {whole - signoff_mw:+.1f} mW",
+                  f"({100 * (whole - signoff_mw) / signoff_mw:+.1f}%) from it."]
     lines += ["", "FAIL power reports" if failed else "PASS power reports"]
     return "\n".join(lines) + "\n", failed
 

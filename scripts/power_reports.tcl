@@ -17,8 +17,8 @@ set run_loop [string range $text $cut end]
 # RUNS
 # Groups in W: internal, switching, leakage and total
 set every_run $::env(POWER_RUNS)
-foreach {report_run report_activity} $every_run {
-  set ::env(POWER_RUNS) [list $report_run $report_activity]
+foreach {report_run report_activity report_tiles} $every_run {
+  set ::env(POWER_RUNS) [list $report_run $report_activity $report_tiles]
   eval $run_loop
   set design [sta::design_power $scene]
   foreach group {sequential combinational clock macro pad} first {4 8 12 16 20} {
