@@ -6,6 +6,8 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases, so a second release run of the top on the same databases, with the figures committed at f250bc3, judged it again: `SIGNOFF PASS dcv`, 30 checks, `record` 22 of 22 (`runs/release_build.rst`). A second clean build, at commit 6e75a9f, where only the order of the last steps changed (the own checks and the hand-off views now run beside the top's sign-off), took 4 h 28 min, signed off both levels against the release bars and passed every own check, with databases equal to the release build's byte for byte (`runs/timed_build.rst`). The RTL is frozen at commit 8d51b01.
 
+Release 1.1 is under way, with the RTL, the testbench and the function unchanged. It brings tile timing views and hand-off models that bound the netlist at both slew ends with the derates counted, checked against flat timing at every tile pin and block port (`make view-check`, `runs/view_check.rst`), one power figure per mode with every tile at its own gate-level activity (`runs/power_method.rst`), and the hold fixes of `runs/hold_trials.rst`: the tile's data and control inputs at a 20 ps input budget derived from flat timing (`runs/tile_input_min.rst`) and hold margins of 12 ps at both levels. Its first build of both levels is described under Status. By the new power method, the idle ratio of release 1.0's databases is 18.0% at SS against 15%, a design item that stands in `signoff/pending`.
+
 ## Targets
 
 Measured on the release build at commit f250bc3 (`runs/release_build.rst`), unless a row names another run.
@@ -17,7 +19,7 @@ Measured on the release build at commit f250bc3 (`runs/release_build.rst`), unle
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | testbench `wide` (`runs/function.rst`) |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | sign-off `coverage` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +42.4 ps, hold +15.6 ps over both modes and three corners | sign-off `slack` |
-| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +4.2 ps, hold +7.3 ps over both modes and three corners, tiles by their timing models; flat with the tile netlists: `func` +25.7 ps setup at SS, +1.2 ps hold at FF | sign-off `slack`, `make flat-timing` |
+| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +4.2 ps, hold +7.3 ps over both modes and three corners, tiles by their timing models; flat with the tile netlists: `func` +4.2 ps setup at SS, +5.0 ps hold at FF, with the port budgets counted from sign-off's register (+25.7 and +1.2 ps from a tile register before, `runs/tile_input_min.rst`) | sign-off `slack`, `make flat-timing` |
 | outline, tile | at most 6,700 um2 | 6,512.7 um2 (64.152 x 101.520 um) | sign-off `goals` |
 | outline, top | at most 165,000 um2 | 161,347.6 um2 (369.792 x 436.320 um) | sign-off `goals` |
 | tile utilization | 58 +- 3% | 59.3% on the final database (outline derived at 54%) | `make check-channels` |
@@ -26,8 +28,8 @@ Measured on the release build at commit f250bc3 (`runs/release_build.rst`), unle
 | SLVT share | at most 35% of cells | 26.72%, flat | `make check-vt` |
 | clock insertion, flat | at most 600 ps at SS | 460.5 ps at most | `make flat-clock` |
 | clock skew, flat | under 100 ps | 85.5 ps (101.2 ps at commit cbcb351, `runs/clean_build.rst`) | `make flat-clock` |
-| idle power | at most 15% of full load | 7.4% at SS (4.0% at TT in the hand-off's reports) | `make power-ratios` |
-| half-masked layer power | at most 62% of full load | 36.1% at SS (32.8% at TT); the top's share of full load 14.9% | `make power-ratios` |
+| idle power | at most 15% of full load | 18.0% at SS, missed, with every tile at its own gate-level activity (10.0% at TT; 7.4% at SS by the release's method, which spread register activity through the tiles' logic), `runs/power_method.rst` | `make power-ratios` |
+| half-masked layer power | at most 62% of full load | 56.8% at SS (51.8% at TT; 36.1% by the release's method); the top's share of full load 31.5% | `make power-ratios` |
 | static IR drop | 2.5% top, 0.5% tile | top 1.28% on VDD and 1.35% on VSS; tile 0.17% | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 8.64 um between rows, 8.42 to 8.86 um between columns | `make check-channels` |
 
