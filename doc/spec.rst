@@ -215,7 +215,7 @@ Clock budget (SS, flat): at most 600 ps from the ``clk`` pin to every flop and S
 
 IR budget: 3% of the supply per rail, shared as 0.5% inside a tile and 2.5% at the top, because the drops add. The top's drop is taken from the SoC's bump array over the block, each rail's bumps on a 50 um grid, as feed points on the M9 straps under each 16 um pad. Macro power for IR is 1.5 mW per 256x128 and 0.8 mW per 256x64.
 
-Power targets: idle standard-cell power at most 15% of full load, the half-masked 8-channel layer at most 62% of full load, at least 95% of flops behind clock gates, and SLVT at most 35% of cells. The plan took masked tiles at 5 to 10% of an active tile, and with that the half-masked ratio stays under 62% only while the top's share of full-load power is under about 16%. With every tile at its own gate-level activity, release 1.0's masked tiles draw 13.5% of an active tile at TT and 25.7% at SS, where leakage weighs more, and the top's share is 31.5% at SS, yet the half-masked ratio is 56.8% at SS, because the masked tiles' active neighbours draw less than the plan assumed. Idle power is 18.0% of full load at SS by that method, more than half of it leakage.
+Power targets: idle standard-cell power at most 15% of full load, the half-masked 8-channel layer at most 62% of full load, at least 95% of flops behind clock gates, and SLVT at most 35% of cells. The plan took masked tiles at 5 to 10% of an active tile, and with that the half-masked ratio stays under 62% only while the top's share of full-load power is under about 16%. With every tile at its own gate-level activity, release 1.0's masked tiles draw 13.5% of an active tile at TT and 25.7% at SS, where leakage weighs more, and the top's share is 31.5% at SS, and the half-masked ratio is 56.8% at SS, within its limit. Idle power is 18.0% of full load at SS by that method, more than half of it leakage.
 
 Size estimates: 26,000 cells a tile and 14,000 of the top's own, 430,000 placed. The ceilings on the synthesized count are twice each estimate, 52,000 cells a tile and 28,000 of the top's own, because synthesis settings alone move the count by about half. The lane count is the sizing parameter ``LANES``, planned at 32 (16 to 32 allowed, and at 16 a tap would take two cycles). The first synthesis gave 24,569 cells a tile at 32 lanes and 17,887 of the top's own in the placement runs, about 411,000 in all before clock tree and repair buffers, so ``LANES`` stays at 32. The frozen RTL synthesizes to 25,765 cells a tile, because each lane's product register stands alone.
 
