@@ -37,16 +37,22 @@ Measured on the release build at commit f250bc3 (`runs/release_build.rst`), unle
 
 Closed: the specification, the interface, the model and its vectors, the frozen RTL of both levels, the self-checking testbench with its power-intent checks, constraints for both modes at both levels, both levels from RTL to GDS in one clean build, both levels' sign-off against the release bars, every own check, the hand-off views with their manifest and power reports, the integration notes, release 1.0 (tag `v1.0` on commit f250bc3, `doc/release.rst`) and CI.
 
-Open, none of them a missed target or a sign-off item:
+Release 1.1, closed so far:
 
+- Tile views and hand-off models that bound the netlist, and `make view-check` and `make view-check-models`, which compare them with flat timing at every tile pin and block port in `make signoff`. On release 1.0's databases the old views were up to 63 ps optimistic in setup and 11 ps in hold at the tile's data pins, and the new ones are pessimistic at every pin (`runs/view_check.rst`).
+- Power by gate-level activity in every tile, in `make power-ratios` and the hand-off's reports. Tile 0 gives sign-off's 10.886 mW to 0.02%, and the block 254.8 mW at full load at TT, 0.7% above sign-off's figure (`runs/power_method.rst`, integration notes).
+- Flat timing counts the port budgets from sign-off's register and holds the tiles' input budget (`runs/tile_input_min.rst`).
+- The tile of the release 1.1 build signs off (`SIGNOFF PASS dcv_tile` in a recording run: setup +10.0 ps, hold +9.4 ps) with 1,500 hold buffers against 3,656 and 3,463.1 um2 of cells against 3,620.2.
+
+Open:
+
+- Idle power is 18.0% of full load at SS by the new method, against 15% (`signoff/pending`). Leakage is half of idle power and the tiles' clock tree on the free-running clock a third. The fix at its cause is not built yet.
+- The top of the release 1.1 build, its sign-off and its own checks, the recorded figures, the clean build that must repeat them, the hand-off and the tag `v1.1`.
+- Glitch power is left out of the budgets. A timed run of tile 0 over 500 cycles of the sustained job gave 25% more than the zero-delay run.
+- The new tile views take the early clock-to-output with no load on the pin, so at FF the top reads `result_data` hold as low as -7.4 ps where flat timing has +5.0 ps (release 1.0's databases), and the top repairs those paths with hold buffers it would not need by flat timing.
 - Sign-off's `drc` check ran on 326 of 1,628 of the top's windows and 36 of the tile's 77, the windows that its seed draws.
-- Hold margin at FF is +7.3 ps at the top's sign-off and +1.2 ps flat.
 - The six surviving mutants of the sign-off draw have no test that sees them; each row of `runs/function.rst` says why.
-- The tile's timing model is up to 66 ps optimistic in setup at the tile inputs, because each input's check is written at an ideal edge and without derates; flat timing covers it (`runs/tile_views.rst`), and the view script's fix is not applied.
-- Hold buffers are 13.8% of the placed cells without taps over both levels; a 10 ps margin would remove about half of them and awaits a run of both levels (`runs/hold_buffers.rst`).
-- The optional ECO stage `dcv-eco` (`flow/dcv/eco.tcl`, `DCV_ECO_SCAN_MARGIN` in `flow/dcv/config.mk`), which `make signoff` does not run, still describes and applies a 60 ps margin on the `scan_in` pins that the flow's constraints no longer carry. It is left as it is because `flow/dcv/*` is an input of every top stage, so editing it would change the released build's stage keys.
 - The top's detailed route stays on 13 threads, though two cores are idle once the tile's sign-off has ended, because a different thread count could route differently (`runs/timed_build.rst`).
-- The hand-off's power reports give 568.2 mW at full load at TT, about 2.2 times sign-off's 253.0 mW, because the timer spreads register activity through the tiles' logic where sign-off counts each tile at its own gate-level figure. Sign-off's IR drop rests on the lower figure.
 
 ## Use
 
@@ -71,7 +77,7 @@ make tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-f
 make dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final handoff
 ```
 
-The own checks of the targets that sign-off does not measure run on the final databases: `make check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan sim-scan-top`. `make checks-fail flat-fail power-fail sim-scan-top-fail vt-eco-fail power-sources-fail` shows each failing on a bad input.
+The own checks of the targets that sign-off does not measure run on the final databases: `make check-gating check-vt flat-clock flat-timing view-check power-ratios check-channels sim-scan sim-scan-top`, and `make view-check-models` once `make handoff-views` has written the block's models. `make checks-fail flat-fail power-fail power-reports-fail sim-scan-top-fail vt-eco-fail power-sources-fail` shows each failing on a bad input (`checks-fail` includes the view check's bad views).
 
 Builds go to `build/`, which is best a link to a folder under `/var/cache`.
 
