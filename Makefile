@@ -37,7 +37,7 @@ help:
 	@echo "tile checks:  ci-tile-place tile-check-floorplan check-logs check-tests"
 	@echo "top stages:   dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final"
 	@echo "sign-off:     signoff (both levels from the RTL, the command, the own checks and the hand-off), handoff (handoff-views, handoff-publish), power-measure, power-reports"
-	@echo "own checks:   own-checks (own-checks-flat, own-checks-rest), or check-gating check-vt flat-clock flat-timing power-ratios check-channels sim-scan sim-scan-top"
+	@echo "own checks:   own-checks (own-checks-flat, view-check, own-checks-rest), or check-gating check-vt flat-clock flat-timing view-check view-check-models power-ratios check-channels sim-scan sim-scan-top"
 	@echo "cleaning:     clean-tile"
 
 # ==============================================================================
