@@ -26,15 +26,15 @@ dcv_tile,bench_mask_to_ns,10074
 dcv_tile,bench_sustained_cycles,28199
 dcv_tile,bench_workload_from_ns,2772
 dcv_tile,bench_workload_to_ns,30942
-dcv_tile,cell_area_um2,3620.21
+dcv_tile,cell_area_um2,3463.06
 dcv_tile,core_area_um2,6159.53
 dcv_tile,die_area_um2,6512.71
 dcv_tile,excepted_endpoints,0
 dcv_tile,exceptions,2
-dcv_tile,hold_slack_ns,0.015606
+dcv_tile,hold_slack_ns,0.009411
 dcv_tile,period_ns,1
-dcv_tile,power_mw,10.8863
-dcv_tile,setup_slack_ns,0.042364
+dcv_tile,power_mw,10.462
+dcv_tile,setup_slack_ns,0.009994
 dcv_tile,synth_cells,25765
 dcv_tile,timed_endpoints,8166
-dcv_tile,wire_length_um,92755.7
+dcv_tile,wire_length_um,86226.6
