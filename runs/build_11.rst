@@ -1,0 +1,104 @@
+The first build of release 1.1
+==============================
+
+This build carries every layout change of release 1.1: the tile's data and control inputs at a 20 ps input budget (``runs/tile_input_min.rst``), hold margins of 12 ps at both levels with ``BUFx2`` (``runs/hold_trials.rst``), and the tile views written at both slew ends with the derates counted (``runs/view_check.rst``). It ran in a clone of the repository under ``/var/cache`` with an empty ``build/``, by ``make build-tile`` and ``make build-dcv``, at the project's own thread counts. The tile's layout stages ran at commit 543ab96 and its views, written at commit 20560b9, are the only tile stage whose inputs changed between the two. The top ran at 20560b9. Each level then had a recording run of sign-off in a folder of its own. Beside the build the machine ran CI on a fresh clone, the power and idle-power probes and flat sessions, on up to 6 threads at a lower priority.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - start
+     - end
+     - minutes
+   * - tile synthesis, floorplan, placement, placement reports
+     - 8
+     - 18:06:15
+     - 18:19:43
+     - 13.5
+   * - tile clock tree
+     - 8
+     - 18:19:43
+     - 18:24:44
+     - 5.0
+   * - tile global and detailed route
+     - 8, 14
+     - 18:24:45
+     - 19:22:37
+     - 57.9
+   * - tile final stage
+     - 8
+     - 19:22:37
+     - 19:27:15
+     - 4.6
+   * - tile views, three corners
+     - 8
+     - 19:33:08
+     - 19:41:11
+     - 8.1
+   * - tile recording run of sign-off, beside the top's build
+     - 5
+     - 19:41:11
+     - 20:14:05
+     - 32.9
+   * - top synthesis, floorplan, placement
+     - 8
+     - 19:41:11
+     - 19:59:56
+     - 18.8
+   * - top clock tree with its hold repair
+     - 8
+     - 19:59:57
+     - 20:07:29
+     - 7.5
+   * - top global route with its repairs
+     - 8
+     - 20:07:30
+     - 20:35:49
+     - 28.3
+
+The tile's views now take 8.1 minutes against 1.5, because each corner measures every check and clock-to-output arc again at both slew ends and at each load of the tables.
+
+Tile
+----
+
+The recording run (``signoff run signoff/dcv_tile.toml --record``, 19:41 to 20:14) gave **SIGNOFF PASS dcv_tile**, 26 checks passed. ``lock`` was not applicable, since the clone has no locked files beside it, and ``record`` wrote its 19 figures to ``runs/signoff.csv`` instead of comparing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - release 1.0
+     - release 1.1 build
+   * - setup at SS / hold at FF, sign-off (ps)
+     - +42.4 / +15.6
+     - +10.0 / +9.4
+   * - hold buffers, tree stage + global route
+     - 3,656 (3,608 + 48)
+     - 1,500 (1,447 + 53)
+   * - their area (um2)
+     - 266.5
+     - 109.4
+   * - cells without taps and fill
+     - 29,136
+     - 26,980
+   * - cell area, sign-off (um2)
+     - 3,620.2
+     - 3,463.1
+   * - SLVT / LVT / RVT share
+     - 28.0 / 14.4 / 57.7%
+     - 30.2 / 15.5 / 54.3%
+   * - wire (um)
+     - 92,756
+     - 86,227
+   * - power at TT, sign-off (mW)
+     - 10.886
+     - 10.462
+   * - detailed route violations
+     - 0
+     - 0
+
+The worst setup path at SS (``func``) runs from ``issue_position_5[0]`` through the 29-fanout select inverter of the accumulators to ``u_accumulators/g_accumulator[12].accumulator_q[23]``, +10.0 ps, the same path as in the trials. The worst hold path at FF runs from ``issue_first_4`` to ``drain_enable_q``, +9.4 ps. The hold buffers' share of the tile's cells fell from 12.5% to 5.6%.
