@@ -33,7 +33,7 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 all: signoff
 
 help:
-	@echo "tile stages:  tile-synth tile-floorplan tile-place tile-report"
+	@echo "tile stages:  tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-power tile-final tile-views"
 	@echo "tile checks:  ci-tile-place tile-check-floorplan check-logs check-tests"
 	@echo "top stages:   dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final"
 	@echo "sign-off:     signoff (both levels from the RTL, the command, the own checks and the hand-off), handoff (handoff-views, handoff-publish), power-measure, power-reports"

@@ -71,7 +71,7 @@ done
 endef
 
 build-tile:
-	$(call run-stages,tile,tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-final tile-views)
+	$(call run-stages,tile,tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-power tile-final tile-views)
 
 build-dcv:
 	$(call run-stages,dcv-$(DCV_VARIANT),dcv-synth dcv-floorplan dcv-place dcv-cts dcv-grt dcv-route dcv-vt-eco dcv-final)

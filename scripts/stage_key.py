@@ -34,7 +34,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KEYS = os.path.join(ROOT, "build", "flow", "keys")
 
 TILE_STAGES = ["tile-synth", "tile-floorplan", "tile-place", "tile-report",
-               "tile-cts", "tile-route", "tile-final", "tile-views"]
+               "tile-cts", "tile-route", "tile-power", "tile-final", "tile-views"]
 DCV_STAGES = ["dcv-synth", "dcv-floorplan", "dcv-place", "dcv-cts",
               "dcv-grt", "dcv-route", "dcv-vt-eco", "dcv-final"]
 

@@ -82,3 +82,15 @@ export HOLD_SLACK_MARGIN = 12
 
 # ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(SHARED_DIR)/fill.tcl
+
+# LEAKAGE RECOVERY (flow/dcv_tile/power_recovery.tcl)
+# Logic cells move one threshold flavour slower where every pin keeps this much
+# setup at SS (ps). On the first release 1.1 tile, 14,414 such moves took the
+# tile's leakage at SS from 1.02 to 0.31 mW and the block's idle ratio from
+# 18.5% to 13.7%, with setup at 9.6 ps against 10.0 (runs/idle_power.rst).
+export TILE_POWER_SETUP_MARGIN = 10
+# Cells with this much more slack at every pin are moved in batches (ps)
+export TILE_POWER_BATCH_SLACK = 30
+# Rounds of moves. The first three kept 14,276 of those 14,414 moves, and the
+# three after them took most of the 50 minutes.
+export TILE_POWER_ROUNDS = 3

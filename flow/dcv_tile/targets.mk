@@ -88,6 +88,18 @@ tile-route: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route
 	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# LEAKAGE RECOVERY, from the routed and filled 5_3_fillcell.odb
+# Logic cells with setup to spare move to slower threshold flavours, which
+# leaves every wire in place (flow/dcv_tile/power_recovery.tcl), and the result
+# stands as 5_route.odb. It reads the database before the recovery, so it can
+# run again.
+.PHONY: tile-power
+tile-power: $(TILE_RESULTS)/5_route.odb
+	$(STAGE_KEY) drop tile tile-power
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv_tile/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv_tile/power_recovery.tcl RUN_LOG_NAME_STEM=5_4_power
+	cp $(TILE_RESULTS)/5_4_power.odb $(TILE_RESULTS)/5_route.odb
+
 # FINAL DATABASE AND GDS, from 5_route.odb
 .PHONY: tile-final
 tile-final: $(TILE_RESULTS)/5_route.odb
