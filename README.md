@@ -46,8 +46,8 @@ Release 1.1, closed so far:
 
 Open:
 
-- Idle power is 18.0% of full load at SS by the new method, against 15% (`signoff/pending`). Leakage is half of idle power and the tiles' clock tree on the free-running clock a third. The fix at its cause is not built yet.
-- The top of the release 1.1 build, its sign-off and its own checks, the recorded figures, the clean build that must repeat them, the hand-off and the tag `v1.1`.
+- Idle power is 18.0% of full load at SS by the new method, against 15% (`signoff/pending`). Leakage is half of idle power and the tiles' clock tree on the free-running clock a third. The tile flow now moves logic cells with setup to spare to slower threshold flavours after routing (`make tile-power`), which took the first release 1.1 tile to 13.7% in a trial (`runs/idle_power.rst`). No full build has that stage yet, and it adds about half an hour to the tile's build.
+- A release 1.1 build with the leakage recovery, its recorded figures, the clean build that must repeat them within five hours, the hand-off and the tag `v1.1`. The first release 1.1 build, without the recovery, is described in `runs/build_11.rst`.
 - Glitch power is left out of the budgets. A timed run of tile 0 over 500 cycles of the sustained job gave 25% more than the zero-delay run.
 - The new tile views take the early clock-to-output with no load on the pin, so at FF the top reads `result_data` hold as low as -7.4 ps where flat timing has +5.0 ps (release 1.0's databases), and the top repairs those paths with hold buffers it would not need by flat timing.
 - Sign-off's `drc` check ran on 326 of 1,628 of the top's windows and 36 of the tile's 77, the windows that its seed draws.
