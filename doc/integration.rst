@@ -173,7 +173,7 @@ Views
    * - ``dcv.lef``, ``dcv_tile.lef``
      - abstracts for placement and routing at the next level, with pins and obstructions on every layer the block uses
    * - ``dcv_slow.lib``, ``dcv_typical.lib``, ``dcv_fast.lib``
-     - timing models of the block at SS, TT and FF, written from the functional constraints without the input driver, with the block's clock insertion inside the arcs from ``clk``; the tile's models (``dcv_tile_*.lib``) are those the top was timed with
+     - timing models of the block at SS, TT and FF, written from the functional constraints without the input driver, with the block's clock insertion inside the arcs from ``clk``. Each setup check and late clock-to-output arc is measured with the data or clock at 320 ps, each hold check and early clock-to-output arc at 5 ps, with the 5% derates on the checks, so the model bounds the netlist over the slews it allows (``max_transition`` 320 ps on every input). The tile's models (``dcv_tile_*.lib``) are written the same way and are those the top was timed with
    * - ``dcv.v``, ``dcv_tile.v``
      - the final netlists; ``dcv.v`` instantiates ``dcv_tile`` sixteen times and the SRAM macros by their kit names
    * - ``dcv.pg.v``, ``dcv_tile.pg.v``
@@ -192,5 +192,5 @@ Known limitations
 
 - The SRAMs are the kit's abstract fakeram models, with a typical timing view only (derated by 10% at SS and FF) and no layout, so every path through a macro and the macro power are estimates.
 - Sign-off's DRC check covers a sample of the layout's windows (326 of 1,628 of the top's and 36 of 77 of the tile's), not the whole die.
-- The tile's timing model holds one setup and hold value per input, measured with an ideal edge and without the derates, so the top's view of a tile input is up to 66 ps optimistic in setup; flat timing, which the block's own checks run, keeps at least 184 ps of setup slack on every tile input (``runs/tile_views.rst``).
+- The timing models are pessimistic where the netlist's own edge is sharper or slower than the bound they take. On release 1.0's databases the block's models came within 0.1 ps of the netlist at both slew ends and the tile's models were 3.5 ps or more below flat timing in hold at every tile pin, up to 25 ps on the tile's own scan hop (``runs/view_check.rst``). The release's own hand-off models, written before this method, were up to 98.8 ps optimistic in setup at the block's ports.
 - IR drop is static, with the bump pattern above, on sign-off's power figure.
