@@ -59,6 +59,21 @@ Stage times
      - 20:07:30
      - 20:35:49
      - 28.3
+   * - top detailed route and fill
+     - 13
+     - 20:35:50
+     - 22:22:56
+     - 107.1
+   * - top threshold-flavour ECO
+     - 8
+     - 22:22:56
+     - 22:24:49
+     - 1.9
+   * - top final stage (GDS, parasitics, reports, picture)
+     - 8
+     - 22:24:49
+     - 22:32:49
+     - 8.0
 
 The tile's views now take 8.1 minutes against 1.5, because each corner measures every check and clock-to-output arc again at both slew ends and at each load of the tables.
 
@@ -102,3 +117,38 @@ The recording run (``signoff run signoff/dcv_tile.toml --record``, 19:41 to 20:1
      - 0
 
 The worst setup path at SS (``func``) runs from ``issue_position_5[0]`` through the 29-fanout select inverter of the accumulators to ``u_accumulators/g_accumulator[12].accumulator_q[23]``, +10.0 ps, the same path as in the trials. The worst hold path at FF runs from ``issue_first_4`` to ``drain_enable_q``, +9.4 ps. The hold buffers' share of the tile's cells fell from 12.5% to 5.6%.
+
+Top
+---
+
+The top's detailed route ended with 0 violations. Before the threshold-flavour ECO, the flow's view on extracted parasitics had -23.2 ps of setup and +3.5 ps of hold. The ECO moved 33 cells one flavour faster and left +9.9 ps of setup and +3.5 ps of hold, with every wire in place.
+
+Hold buffers and placed cells of both final databases (``make cell-census``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0
+     - release 1.1 build
+   * - tile, each of 16
+     - 3,656
+     - 1,500
+   * - top, tree stage + global route
+     - 10,826 (10,521 + 305)
+     - 8,423 (8,155 + 268)
+   * - chip
+     - 69,322, 13.8% of 502,203 placed cells without taps
+     - 32,423, 7.0% of 465,308
+   * - placed cells without taps
+     - 502,203
+     - 465,308
+
+The chip's hold buffers are 47% of release 1.0's, within the target of 34,600.
+
+Not run
+-------
+
+- Nothing in this build has the tile's leakage recovery, which came after it (``runs/idle_power.rst``), so its idle ratio is that of the tile before recovery, 18.5% at SS.
+- The tile's ``lock`` check, since the clone had no locked files beside it.
+- The build did not run through ``make signoff``, and its time is not that of a clean build: the tile's layout ran once at the earlier input budget of 30 ps and was stopped in detailed route, and the machine carried trial runs and helpers' sessions beside it.
