@@ -146,6 +146,29 @@ Hold buffers and placed cells of both final databases (``make cell-census``):
 
 The chip's hold buffers are 47% of release 1.0's, within the target of 34,600.
 
+The top's recording run (``signoff run signoff/dcv.toml --record --only bench,size,placement,routing,power,timing``, 22:33 to 22:50) passed its 13 checks and wrote 20 figures to ``runs/signoff.csv``. The other checks, ``drc`` and ``lvs`` among them, were not run on this top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - release 1.0
+     - release 1.1 build
+   * - setup / hold, sign-off, worst over both modes and three corners (ps)
+     - +4.2 / +7.3
+     - +9.7 / +0.4
+   * - cell area of the top's own cells (um2)
+     - 4,743.0
+     - 4,559.9
+   * - wire (um)
+     - 776,725
+     - 760,632
+   * - power at TT, sign-off (mW)
+     - 253.0
+     - 245.2
+
+The worst hold path at FF runs from tile 14's ``result_data[1]`` to ``u_result_path/g_row[7].row_result[1]``, +0.4 ps. The tile's view now takes its early clock-to-output with no load on the pin, which on release 1.0's databases read this class of path 7 to 12 ps below flat timing (``runs/view_check.rst``). Flat timing of this build was still running when this record was written.
+
 Not run
 -------
 

@@ -203,6 +203,6 @@ Not run
 
 - Sign-off's timing and power checks on the recovered tile, its views, and flat timing of the top with it. The ``shift`` mode was timed only through the ``flow`` constraints.
 - The FF corner's power, and the TT ratio with ``make power-measure``.
-- The power ratios of the stage as the flow now runs it. ``make tile-power tile-final`` (commit 9725c28) ran on a copy of the same tile's routed databases, with the recovery limited to three rounds (``TILE_POWER_ROUNDS``): extraction took 1 minute and the recovery 27.8 minutes on 1 thread beside the top's detailed route, with 14,276 moves kept, the wires unchanged and the same 14 pins above the slew bound. The final stage's reports then gave +10.0 ps of setup at SS in ``func`` (+6.9 ps in ``flow``), +9.4 ps of hold at FF and 2.4% SLVT. The six rounds above kept 138 moves more.
+- The power ratios of the stage as the flow now runs it. ``make tile-power tile-final`` (commit 9725c28) ran on a copy of the same tile's routed databases, with the recovery limited to three rounds (``TILE_POWER_ROUNDS``): extraction took 1 minute and the recovery 27.8 minutes on 1 thread beside the top's detailed route, with 14,276 moves kept, the wires unchanged and the same 14 pins above the slew bound. The final stage's reports then gave +10.0 ps of setup at SS in ``func`` (+6.9 ps in ``flow``), +9.4 ps of hold at FF and 2.4% SLVT. The six rounds above kept 138 moves more. ``make power-ratios`` on this database, with release 1.0's top around it, gave an idle ratio of 13.7% and a half-masked ratio of 56.5% at SS, both within their limits, and every gate-level tile run matched the RTL.
 - A bad input that the script's checks must refuse (a database extracted in place, or a margin that no swap can meet).
 - The clock tree estimates are probes on tile 0 with the tree's wires unchanged, not builds.

@@ -42,11 +42,11 @@ Release 1.1, closed so far:
 - Tile views and hand-off models that bound the netlist, and `make view-check` and `make view-check-models`, which compare them with flat timing at every tile pin and block port in `make signoff`. On release 1.0's databases the old views were up to 63 ps optimistic in setup and 11 ps in hold at the tile's data pins, and the new ones are pessimistic at every pin (`runs/view_check.rst`).
 - Power by gate-level activity in every tile, in `make power-ratios` and the hand-off's reports. Tile 0 gives sign-off's 10.886 mW to 0.02%, and the block 254.8 mW at full load at TT, 0.7% above sign-off's figure (`runs/power_method.rst`, integration notes).
 - Flat timing counts the port budgets from sign-off's register and holds the tiles' input budget (`runs/tile_input_min.rst`).
-- The first release 1.1 build of both levels (`runs/build_11.rst`, without the leakage recovery). Its tile signs off (`SIGNOFF PASS dcv_tile` in a recording run: setup +10.0 ps, hold +9.4 ps) with 1,500 hold buffers against 3,656 and 3,463.1 um2 of cells against 3,620.2. Its top routes clean with 8,423 hold buffers against 10,826, so the chip has 32,423 hold buffers, 47% of release 1.0's 69,322 and within the target of 34,600, and 465,308 placed cells without taps.
+- The first release 1.1 build of both levels (`runs/build_11.rst`, without the leakage recovery). Its tile signs off (`SIGNOFF PASS dcv_tile` in a recording run: setup +10.0 ps, hold +9.4 ps) with 1,500 hold buffers against 3,656 and 3,463.1 um2 of cells against 3,620.2. Its top routes clean and passes sign-off's timing, power, placement and routing checks in a recording run (setup +9.7 ps, hold +0.4 ps), with 8,423 hold buffers against 10,826, so the chip has 32,423 hold buffers, 47% of release 1.0's 69,322 and within the target of 34,600, and 465,308 placed cells without taps.
 
 Open:
 
-- Idle power is 18.0% of full load at SS by the new method, against 15% (`signoff/pending`). Leakage is half of idle power and the tiles' clock tree on the free-running clock a third. The tile flow now moves logic cells with setup to spare to slower threshold flavours after routing (`make tile-power`), which took the first release 1.1 tile to 13.7% in a trial (`runs/idle_power.rst`). No full build has that stage yet, and it adds about half an hour to the tile's build.
+- Idle power is 18.0% of full load at SS by the new method, against 15% (`signoff/pending`). Leakage is half of idle power and the tiles' clock tree on the free-running clock a third. The tile flow now moves logic cells with setup to spare to slower threshold flavours after routing (`make tile-power`), which took the first release 1.1 tile to 13.7% with release 1.0's top around it (`runs/idle_power.rst`). No full build has that stage yet, and it adds about half an hour to the tile's build.
 - A release 1.1 build with the leakage recovery, its recorded figures, the clean build that must repeat them within five hours, the hand-off and the tag `v1.1`. The first release 1.1 build, without the recovery, is described in `runs/build_11.rst`.
 - Glitch power is left out of the budgets. A timed run of tile 0 over 500 cycles of the sustained job gave 25% more than the zero-delay run.
 - The new tile views take the early clock-to-output with no load on the pin, so at FF the top reads `result_data` hold as low as -7.4 ps where flat timing has +5.0 ps (release 1.0's databases), and the top repairs those paths with hold buffers it would not need by flat timing.
