@@ -167,7 +167,19 @@ The top's recording run (``signoff run signoff/dcv.toml --record --only bench,si
      - 253.0
      - 245.2
 
-The worst hold path at FF runs from tile 14's ``result_data[1]`` to ``u_result_path/g_row[7].row_result[1]``, +0.4 ps. The tile's view now takes its early clock-to-output with no load on the pin, which on release 1.0's databases read this class of path 7 to 12 ps below flat timing (``runs/view_check.rst``). Flat timing of this build was still running when this record was written.
+The worst hold path at FF runs from tile 14's ``result_data[1]`` to ``u_result_path/g_row[7].row_result[1]``, +0.4 ps. The tile's view now takes its early clock-to-output with no load on the pin, which on release 1.0's databases read this class of path 7 to 12 ps below flat timing (``runs/view_check.rst``). Own checks of this build (``make own-checks`` at commit 236df0d, beside the recording run):
+
+.. code-block:: text
+
+   PASS clock gating 97.78% (limit 95%)
+   PASS SLVT share 28.85% (limit 35%)
+   FLAT CLOCK PASS: insertion 465.2 ps, skew 88.8 ps
+   FLAT TIMING PASS: slow func     setup +9.7 ps, hold +26.7 ps
+   FLAT TIMING PASS: fast func     setup +183.1 ps, hold +5.7 ps (g_weight[3].u_sram/u_macro)
+   Least tile input budget 22.5 ps at g_tile[0].u_tile/act_data[121], spine_min 20 ps (FF)
+   Least tile input budget 64.0 ps at g_tile[2].u_tile/skip_data[5], spine_min 20 ps (SS)
+
+Flat timing puts the result path of tile 14 above the worst, which is now an SRAM input at +5.7 ps. The tile's input budget holds with 2.5 ps to spare at FF.
 
 Not run
 -------
