@@ -179,6 +179,13 @@ The worst hold path at FF runs from tile 14's ``result_data[1]`` to ``u_result_p
    Least tile input budget 22.5 ps at g_tile[0].u_tile/act_data[121], spine_min 20 ps (FF)
    Least tile input budget 64.0 ps at g_tile[2].u_tile/skip_data[5], spine_min 20 ps (SS)
 
+   FLAT TIMING PASS: slow shift
+   idle_pct          18.6%    15.0%  FAIL     (this tile has no leakage recovery)
+   mask_pct          57.6%    62.0%  PASS
+   PASS tile utilization: 56.7% (3,495 of 6,160 um2 core, fill and decap left out), plan 58 +- 3
+   PASS tile column channel, tile row channel, tile to SRAM column
+   PASS every chain shifts the pattern (tile), chains 16 to 19 shift the pattern (top)
+
 Flat timing puts the result path of tile 14 above the worst, which is now an SRAM input at +5.7 ps. The tile's input budget holds with 2.5 ps to spare at FF.
 
 Not run
