@@ -191,6 +191,6 @@ Flat timing puts the result path of tile 14 above the worst, which is now an SRA
 Not run
 -------
 
-- Nothing in this build has the tile's leakage recovery, which came after it (``runs/idle_power.rst``), so its idle ratio is that of the tile before recovery, 18.5% at SS.
+- Nothing in this build has the tile's leakage recovery, which came after it (``runs/idle_power.rst``), so its idle ratio is that of the tile before recovery, 18.6% at SS with its own top (18.5% with release 1.0's top).
 - The tile's ``lock`` check, since the clone had no locked files beside it.
 - The build did not run through ``make signoff``, and its time is not that of a clean build: the tile's layout ran once at the earlier input budget of 30 ps and was stopped in detailed route, and the machine carried trial runs and helpers' sessions beside it.
