@@ -185,6 +185,10 @@ The worst hold path at FF runs from tile 14's ``result_data[1]`` to ``u_result_p
    PASS tile utilization: 56.7% (3,495 of 6,160 um2 core, fill and decap left out), plan 58 +- 3
    PASS tile column channel, tile row channel, tile to SRAM column
    PASS every chain shifts the pattern (tile), chains 16 to 19 shift the pattern (top)
+   FLAT TIMING PASS: fast shift
+   VIEW CHECK PASS: no view is more than 1.0 ps optimistic
+
+``make own-checks`` therefore failed on the idle ratio alone. The recording clone's script printed a status of 0 for it, because the status was read after another command, so the failure was taken from the log's make lines. ``make view-check-models`` was not run, since no hand-off models were written from this build.
 
 Flat timing puts the result path of tile 14 above the worst, which is now an SRAM input at +5.7 ps. The tile's input budget holds with 2.5 ps to spare at FF.
 
