@@ -286,3 +286,13 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router)
      - 3,458.7 um2 of cells, 1,040 hold cells
      - hold_trials.rst
+   * - tile and top (first release 1.1 build, no leakage recovery)
+     - 543ab96 (tile layout), 20560b9 (tile views and top)
+     - GDS of both levels; SIGNOFF PASS dcv_tile (recording run); top recording run of timing, power, placement, routing, size and bench (13 checks pass); own checks pass but the idle ratio
+     - tile +10.0, top +9.7 (sign-off); flat +9.7
+     - 0
+     - tile +9.4, top +0.4 (sign-off); flat +5.7
+     - 0
+     - 0 (router); drc not run on the top
+     - 4,559.9 um2 of the top's own cells; 32,423 hold buffers over both levels
+     - build_11.rst

@@ -42,7 +42,7 @@ Release 1.1, closed so far:
 - Tile views and hand-off models that bound the netlist, and `make view-check` and `make view-check-models`, which compare them with flat timing at every tile pin and block port in `make signoff`. On release 1.0's databases the old views were up to 63 ps optimistic in setup and 11 ps in hold at the tile's data pins, and the new ones are pessimistic at every pin (`runs/view_check.rst`).
 - Power by gate-level activity in every tile, in `make power-ratios` and the hand-off's reports. Tile 0 gives sign-off's 10.886 mW to 0.02%, and the block 254.8 mW at full load at TT, 0.7% above sign-off's figure (`runs/power_method.rst`, integration notes).
 - Flat timing counts the port budgets from sign-off's register and holds the tiles' input budget (`runs/tile_input_min.rst`).
-- The first release 1.1 build of both levels (`runs/build_11.rst`, without the leakage recovery). Its tile signs off (`SIGNOFF PASS dcv_tile` in a recording run: setup +10.0 ps, hold +9.4 ps) with 1,500 hold buffers against 3,656 and 3,463.1 um2 of cells against 3,620.2. Its top routes clean and passes sign-off's timing, power, placement and routing checks in a recording run (setup +9.7 ps, hold +0.4 ps), with 8,423 hold buffers against 10,826, so the chip has 32,423 hold buffers, 47% of release 1.0's 69,322 and within the target of 34,600, and 465,308 placed cells without taps.
+- The first release 1.1 build of both levels (`runs/build_11.rst`, without the leakage recovery). Its tile signs off (`SIGNOFF PASS dcv_tile` in a recording run: setup +10.0 ps, hold +9.4 ps) with 1,500 hold buffers against 3,656 and 3,463.1 um2 of cells against 3,620.2. Its top routes clean and passes sign-off's timing, power, placement and routing checks in a recording run (setup +9.7 ps, hold +0.4 ps), with 8,423 hold buffers against 10,826, so the chip has 32,423 hold buffers, 47% of release 1.0's 69,322 and within the target of 34,600, and 465,308 placed cells without taps. Every own check passes on it but the idle ratio (18.6%, without the recovery), the view check and flat timing (hold +5.7 ps at FF) among them.
 
 Open:
 
