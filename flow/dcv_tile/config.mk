@@ -94,3 +94,7 @@ export TILE_POWER_BATCH_SLACK = 30
 # Rounds of moves. The first three kept 14,276 of those 14,414 moves, and the
 # three after them took most of the 50 minutes.
 export TILE_POWER_ROUNDS = 3
+# Load on every output during the recovery (fF): the top's longest wire on a
+# tile output, 24.5 fF on result_data[7] of tile 9 in the release 1.1
+# recording build, and its pins (runs/record_11.rst)
+export TILE_POWER_PORT_LOAD = 30

@@ -28,6 +28,17 @@ read_spef $::env(RESULTS_DIR)/5_4_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 
+# OUTPUT LOADS
+# The tile's constraints load every output with 4 fF, but the top's wires on
+# them are longer: in the release 1.1 recording build up to 24.5 fF on
+# result_data and 5.7 fF on scan_out. A scan output's buffer also drives the
+# functional logic behind its chain's last flop, so a path inside the tile can
+# carry the top's load. Timed at 4 fF, the recovery slowed such a path in the
+# recording build until flat timing at SS read -2.9 ps on it, where the tile
+# alone read +10.0 ps (runs/record_11.rst). The recovery therefore times every
+# output at a load that bounds the top's wires.
+set_load $::env(TILE_POWER_PORT_LOAD) [all_outputs]
+
 # LEAKAGE OF EACH CELL AT THE SLOW CORNER
 # The kit gives leakage by state only, one entry for each supply pin, so a
 # cell's figure is the mean over its states, which ranks the swaps.
@@ -177,6 +188,16 @@ proc recovery_undo { swapped } {
     }
   }
   foreach pin [recovery_slew_pins] {
+    if { [$pin is_top_level_port] } {
+      # The timer gives a port no net of its own: take the port's net from
+      # the database (an output loaded with TILE_POWER_PORT_LOAD can be listed).
+      set net [sta::find_net [[[[ord::get_db_block] findBTerm [get_full_name $pin]] getNet] getName]]
+      if { $net eq "NULL" || $net eq "" } {
+        utl::error FLW 965 "Power recovery: the slew check names port [get_full_name $pin], whose net the timer does not find"
+      }
+      dict set nets [get_full_name $net] $net
+      continue
+    }
     foreach net [get_nets -quiet -of_objects $pin] {
       dict set nets [get_full_name $net] $net
     }
