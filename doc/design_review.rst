@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before any design work, and again
      - Gate-level tile activity lowers full-load power, so the idle ratio (7.4% at SS) may pass 15% and the top's share may push the half-masked ratio past 62%. Sign-off counts all 16 tiles at tile 0's 10.89 mW, so no per-tile sum can match its total within a few percent.
      - serious
      - Every tile is simulated at gate level from its own pin dump, tile 0 is compared with sign-off's tile figure, the ratios stay at SS, and a miss is a design item fixed at its cause.
-     - ``make power-ratios`` by the new method on release 1.0's databases (``runs/power_method.rst``) and on the release 1.1 build
+     - ``make power-ratios`` by the new method on release 1.0's databases (``runs/power_method.rst``: idle 18.0%, a miss fixed by the tile's leakage recovery) and on the release 1.1 recording build (``runs/record_11.rst``: idle 14.0%, half-masked 56.7% at SS)
    * - R11-5
      - Halving the hold buffers takes about 3.7% off a tile's cell area and up to 8% off the top's, beyond ``record``'s 2%, so the clean build's release run fails ``record`` if the figures are renewed only after it.
      - serious

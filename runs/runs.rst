@@ -296,3 +296,13 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router); drc not run on the top
      - 4,559.9 um2 of the top's own cells; 32,423 hold buffers over both levels
      - build_11.rst
+   * - tile and top (release 1.1 recording build, with the leakage recovery)
+     - 967350a, ``make signoff`` in a fresh clone, 4 h 45 min
+     - GDS of both levels; SIGNOFF PASS dcv_tile and SIGNOFF PASS dcv (recording runs, every check), SIGNOFF PASS dcv_tile in a release run; own checks pass but flat timing at SS; hand-off of 23 files
+     - tile +10.0, top +11.6 (sign-off); flat -2.9 at SS (+10.0 in the trial of the load fix)
+     - 0 (sign-off); -5.3 flat at SS over 2 endpoints in tiles 8 and 0
+     - tile +9.4, top +4.1 (sign-off); flat +5.1
+     - 0
+     - 0 (router and sign-off ``drc``, 326 of 1,628 windows)
+     - 4,592.5 um2 of the top's own cells; 32,304 hold buffers over both levels; idle 14.0% at SS
+     - record_11.rst

@@ -6,19 +6,19 @@ dcv,bench_mask_to_ns,10074
 dcv,bench_sustained_cycles,28199
 dcv,bench_workload_from_ns,2772
 dcv,bench_workload_to_ns,30942
-dcv,cell_area_um2,4559.94
+dcv,cell_area_um2,4592.47
 dcv,core_area_um2,157884
 dcv,die_area_um2,161348
 dcv,excepted_endpoints,1824
 dcv,exceptions,19
-dcv,hold_slack_ns,0.000388
+dcv,hold_slack_ns,0.004145
 dcv,max_delays_ns,1
 dcv,period_ns,1
-dcv,power_mw,245.152
-dcv,setup_slack_ns,0.009728
+dcv,power_mw,236.835
+dcv,setup_slack_ns,0.01155
 dcv,synth_cells,17859
 dcv,timed_endpoints,37940
-dcv,wire_length_um,760632
+dcv,wire_length_um,765031
 dcv_tile,bench_idle_from_ns,971
 dcv_tile,bench_idle_to_ns,10896
 dcv_tile,bench_mask_from_ns,7774
@@ -31,10 +31,10 @@ dcv_tile,core_area_um2,6159.53
 dcv_tile,die_area_um2,6512.71
 dcv_tile,excepted_endpoints,0
 dcv_tile,exceptions,2
-dcv_tile,hold_slack_ns,0.009411
+dcv_tile,hold_slack_ns,0.009437
 dcv_tile,period_ns,1
-dcv_tile,power_mw,10.462
-dcv_tile,setup_slack_ns,0.009994
+dcv_tile,power_mw,9.90278
+dcv_tile,setup_slack_ns,0.010009
 dcv_tile,synth_cells,25765
 dcv_tile,timed_endpoints,8166
 dcv_tile,wire_length_um,86226.6

@@ -6,7 +6,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes, the flat clock skew at 85.5 ps among them. The hand-off views and power reports come from those databases (`doc/release.rst`), and `signoff/pending` is empty. The top's `record` check in that run read figures that a recording run beside it had just renewed from the same databases, so a second release run of the top on the same databases, with the figures committed at f250bc3, judged it again: `SIGNOFF PASS dcv`, 30 checks, `record` 22 of 22 (`runs/release_build.rst`). A second clean build, at commit 6e75a9f, where only the order of the last steps changed (the own checks and the hand-off views now run beside the top's sign-off), took 4 h 28 min, signed off both levels against the release bars and passed every own check, with databases equal to the release build's byte for byte (`runs/timed_build.rst`). The RTL is frozen at commit 8d51b01.
 
-Release 1.1 is under way, with the RTL, the testbench and the function unchanged. It brings tile timing views and hand-off models that bound the netlist at both slew ends with the derates counted, checked against flat timing at every tile pin and block port (`make view-check`, `runs/view_check.rst`), one power figure per mode with every tile at its own gate-level activity (`runs/power_method.rst`), and the hold fixes of `runs/hold_trials.rst`: the tile's data and control inputs at a 20 ps input budget derived from flat timing (`runs/tile_input_min.rst`) and hold margins of 12 ps at both levels. Its first build of both levels is described under Status. By the new power method, the idle ratio of release 1.0's databases is 18.0% at SS against 15%, a design item that stands in `signoff/pending`.
+Release 1.1 is under way, with the RTL, the testbench and the function unchanged. It brings tile timing views and hand-off models that bound the netlist at both slew ends with the derates counted, checked against flat timing at every tile pin and block port (`make view-check`, `runs/view_check.rst`), one power figure per mode with every tile at its own gate-level activity (`runs/power_method.rst`), and the hold fixes of `runs/hold_trials.rst`: the tile's data and control inputs at a 20 ps input budget derived from flat timing (`runs/tile_input_min.rst`) and hold margins of 12 ps at both levels. By the new power method the idle ratio of release 1.0's databases is 18.0% at SS against 15%; the tile flow's leakage recovery (`tile-power`) takes it to 14.0% in the release 1.1 recording build (`runs/record_11.rst`), whose figures `runs/signoff.csv` now holds. That build signs off both levels in recording runs but misses flat timing at SS by 2.9 ps inside two tiles; the fix is committed and awaits a full build (Status).
 
 ## Targets
 
@@ -28,7 +28,7 @@ Measured on the release build at commit f250bc3 (`runs/release_build.rst`), unle
 | SLVT share | at most 35% of cells | 26.72%, flat | `make check-vt` |
 | clock insertion, flat | at most 600 ps at SS | 460.5 ps at most | `make flat-clock` |
 | clock skew, flat | under 100 ps | 85.5 ps (101.2 ps at commit cbcb351, `runs/clean_build.rst`) | `make flat-clock` |
-| idle power | at most 15% of full load | 18.0% at SS, missed, with every tile at its own gate-level activity (10.0% at TT; 7.4% at SS by the release's method, which spread register activity through the tiles' logic), `runs/power_method.rst` | `make power-ratios` |
+| idle power | at most 15% of full load | 18.0% at SS, missed, with every tile at its own gate-level activity (10.0% at TT; 7.4% at SS by the release's method, which spread register activity through the tiles' logic), `runs/power_method.rst`; 14.0% at SS in the release 1.1 recording build, with the tiles' leakage recovered (`runs/record_11.rst`) | `make power-ratios` |
 | half-masked layer power | at most 62% of full load | 56.8% at SS (51.8% at TT; 36.1% by the release's method); the top's share of full load 31.5% | `make power-ratios` |
 | static IR drop | 2.5% top, 0.5% tile | top 1.28% on VDD and 1.35% on VSS; tile 0.17% | sign-off `ir` |
 | plain channels between tiles | at most 12 um | 8.64 um between rows, 8.42 to 8.86 um between columns | `make check-channels` |
@@ -43,11 +43,13 @@ Release 1.1, closed so far:
 - Power by gate-level activity in every tile, in `make power-ratios` and the hand-off's reports. Tile 0 gives sign-off's 10.886 mW to 0.02%, and the block 254.8 mW at full load at TT, 0.7% above sign-off's figure (`runs/power_method.rst`, integration notes).
 - Flat timing counts the port budgets from sign-off's register and holds the tiles' input budget (`runs/tile_input_min.rst`).
 - The first release 1.1 build of both levels (`runs/build_11.rst`, without the leakage recovery). Its tile signs off (`SIGNOFF PASS dcv_tile` in a recording run: setup +10.0 ps, hold +9.4 ps) with 1,500 hold buffers against 3,656 and 3,463.1 um2 of cells against 3,620.2. Its top routes clean and passes sign-off's timing, power, placement and routing checks in a recording run (setup +9.7 ps, hold +0.4 ps), with 8,423 hold buffers against 10,826, so the chip has 32,423 hold buffers, 47% of release 1.0's 69,322 and within the target of 34,600, and 465,308 placed cells without taps. Every own check passes on it but the idle ratio (18.6%, without the recovery), the view check and flat timing (hold +5.7 ps at FF) among them.
+- The release 1.1 recording build (`runs/record_11.rst`): `make signoff` in a fresh clone of 967350a with an empty `build/`, both levels from the RTL with the leakage recovery, each level's figures recorded by a sign-off run of its own (sign-off refuses `--record` with `--release`). `SIGNOFF PASS dcv_tile` (27 checks; and 28 in a release run on the same database, `record` 19 of 19) at setup +10.0 ps, hold +9.4 ps, 9.903 mW; `SIGNOFF PASS dcv` (29 checks, `lock`, `drc`, `lvs` and `ir` among them) at setup +11.6 ps, hold +4.1 ps, 236.8 mW. The chip has 32,304 hold buffers (target 34,600) in 465,448 placed cells without taps. Idle 14.0% and half-masked 56.7% at SS, SLVT 3.11%, flat clock skew 70.7 ps, the view check at every tile pin and block port and every other own check pass, but flat timing at SS misses by 2.9 ps (Open). The hand-off from those databases gives 238.3 mW at full load, 68.2 mW idle and 126.0 mW half-masked at TT. The build took 4 h 45 min; with the release runs in place of the recording runs it would take about 4 h 48 min.
 
 Open:
 
-- Idle power is 18.0% of full load at SS by the new method, against 15% (`signoff/pending`). Leakage is half of idle power and the tiles' clock tree on the free-running clock a third. The tile flow now moves logic cells with setup to spare to slower threshold flavours after routing (`make tile-power`), which took the first release 1.1 tile to 13.7% with release 1.0's top around it (`runs/idle_power.rst`). No full build has that stage yet, and it adds about half an hour to the tile's build.
-- A release 1.1 build with the leakage recovery, its recorded figures, the clean build that must repeat them within five hours, the hand-off and the tag `v1.1`. The first release 1.1 build, without the recovery, is described in `runs/build_11.rst`.
+- Flat timing at SS in `func` reads -2.9 ps in the recording build, inside tiles 8 and 0 (`signoff/pending`). The path from the last flop of a scan chain into the multiplier shares the net of the `scan_out[1]` buffer, so it carries the top's load on that port, which the tile's constraints take as 4 fF and the leakage recovery timed so. The recovery now times every tile output at 30 fF, above the top's longest wire on a tile output (24.5 fF); a trial on that build's tile gave +10.0 ps flat at SS (`runs/record_11.rst`). No full build has the fix yet.
+- Release 1.1's own build with that fix, its recorded figures if they move by more than `record` allows, the clean build within five hours, the hand-off from it and the tag `v1.1`. The recording build came to about 4 h 48 min with release runs in its place, 12 minutes inside the limit.
+- The tile's constraints and sign-off entry load every output with 4 fF, while the top hangs up to 24.5 fF of wire on `result_data` and 5.7 fF on `scan_out`. Only the leakage recovery and flat timing see the larger load inside the tile; the tile views time the outputs at every load of their tables.
 - Glitch power is left out of the budgets. A timed run of tile 0 over 500 cycles of the sustained job gave 25% more than the zero-delay run.
 - The new tile views take the early clock-to-output with no load on the pin, so at FF the top reads `result_data` hold as low as -7.4 ps where flat timing has +5.0 ps (release 1.0's databases), and the top repairs those paths with hold buffers it would not need by flat timing.
 - Sign-off's `drc` check ran on 326 of 1,628 of the top's windows and 36 of the tile's 77, the windows that its seed draws.
