@@ -21,14 +21,15 @@ STAMP = date -u '+%Y-%m-%d %H:%M:%S'
 # The tile's sign-off runs beside the top's build, on six cores while the top's
 # stages run on eight, and ends before the top's detailed route takes thirteen.
 # The top's sign-off then runs on 13 cores. Beside it, at a lower priority so
-# that sign-off keeps its cores, run three streams that read only the final
+# that sign-off keeps its cores, run four streams that read only the final
 # databases: the flat timing checks, the check of the tile views against flat
-# timing, and the other own checks followed by the hand-off views and power
-# measurement. The hand-off models are checked against the flat sessions once
-# both streams have ended. Once sign-off has ended, the hand-off
-# is published from those views, only if the databases they came from are
-# those that each level's sign-off judged. Each step prints its start and end
-# time.
+# timing, the other own checks, and the hand-off views with the power
+# measurement. One after the other, the last two took 59 minutes in the release
+# 1.1 recording build, four more than the top's sign-off. The hand-off models
+# are checked against the flat sessions once the streams have ended. Once
+# sign-off has ended, the hand-off is published from those views, only if the
+# databases they came from are those that each level's sign-off judged. Each
+# step prints its start and end time.
 BESIDE = nice -n 10
 signoff:
 	@echo "signoff: started $$($(STAMP))"
@@ -44,12 +45,12 @@ signoff:
 	  s=$$?; echo "own-checks-flat: ended $$($(STAMP)), status $$s"; exit $$s ) & flat=$$!; \
 	( echo "own-checks-views: started $$($(STAMP))"; $(BESIDE) $(MAKE) --no-print-directory view-check; \
 	  s=$$?; echo "own-checks-views: ended $$($(STAMP)), status $$s"; exit $$s ) & views=$$!; \
-	echo "own-checks-rest: started $$($(STAMP))"; \
-	$(BESIDE) $(MAKE) --no-print-directory own-checks-rest || status=1; \
-	echo "own-checks-rest: ended $$($(STAMP))"; \
+	( echo "own-checks-rest: started $$($(STAMP))"; $(BESIDE) $(MAKE) --no-print-directory own-checks-rest; \
+	  s=$$?; echo "own-checks-rest: ended $$($(STAMP)), status $$s"; exit $$s ) & rest=$$!; \
 	echo "handoff-views: started $$($(STAMP))"; \
 	$(BESIDE) $(MAKE) --no-print-directory handoff-views || status=1; \
 	echo "handoff-views: ended $$($(STAMP))"; \
+	wait $$rest || status=1; \
 	wait $$flat || status=1; \
 	wait $$views || status=1; \
 	$(MAKE) --no-print-directory view-check-models || status=1; \

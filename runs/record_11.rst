@@ -283,6 +283,16 @@ The top's wires on the tile outputs, from the top's SPEF (wire only, pins left o
 
 The recovery now times every output at 30 fF (``TILE_POWER_PORT_LOAD``), a bound on those wires and their pins, so a path that shares a net with a port keeps its margin under the top's load. A trial ran the changed stage on this build's routed tile (``5_3_fillcell.odb``) and the tile's final stage in a scratch folder, then flat timing at SS in ``func`` with this build's top: it moved 14,271 cells (5 fewer), left ``scan_output1112`` at ``_L``, and flat setup at SS came to +10.0 ps, in the multiplier of tile 12, which the tile alone gives as well. With this build's top around the trial's tile, flat timing passed in both modes at SS and FF (``func``: setup +10.0 ps at SS, hold +5.1 ps at FF; least tile input budget 22.8 ps at FF), and ``make power-ratios`` gave idle 14.0% and half-masked 56.7% at SS, as in this build. The trial's tile, with its views written, had a recording run of sign-off of its own in the scratch folder: **SIGNOFF PASS dcv_tile**, 26 checks (``lock`` not applicable there), with the setup, hold, area and wire of this build's tile and 9.90281 mW against 9.90278. ``runs/signoff.csv`` keeps this build's figures, which the trial's tile matches within ``record``'s 2%. The top was not rebuilt around the trial's tile, and its views would move the top's layout a little.
 
+Changes to ``make signoff`` after this build
+---------------------------------------------
+
+The build came to about 12 minutes inside the release's 5 hours, and the top's detailed route alone has taken between 90 and 103 minutes in earlier builds. Two steps now run side by side, with no change to any database or view:
+
+- The tile's three views (``tile-views``) are written in three sessions at once, each still on one corner. On this build's tile (the trial's scratch folder) they took 3.6 minutes against 8.2, and every view and the LEF equalled those written one after another (``cmp``). With one session made to fail, the stage failed.
+- The other own checks and the hand-off views with the power measurement run as two streams rather than one. Run so on this build's databases in the recording clone, they ended after 15.9 and 28.3 minutes (against 24.7 and 34.4 one after the other beside sign-off), with the same ratios (idle 14.0%, half-masked 56.7%) and hand-off power reports, models, constraints and netlists equal to those of the build (``cmp``).
+
+The tile's layout stages and the top's key on the tile's flow files, so the change to the views' recipe reruns the tile's stages in a build folder kept from before it, with the same results.
+
 Not run
 -------
 

@@ -111,17 +111,24 @@ tile-final: $(TILE_RESULTS)/5_route.odb
 	$(PYTHON_EXE) scripts/layout_image.py $(TILE_RESULTS)/6_final.gds $(BUILD_DIR)/dcv_tile_final.png
 
 # VIEWS FOR THE TOP, from 6_final.odb
+# Each corner's view is written in a session of its own, and the three
+# sessions run side by side (about 3 minutes against 8 one after another).
 TILE_VIEWS = $(BUILD_DIR)/views/dcv_tile
 
 .PHONY: tile-views
 tile-views: $(TILE_RESULTS)/6_final.odb
 	$(STAGE_KEY) drop tile tile-views
 	mkdir -p $(TILE_VIEWS)
-	set -e; for corner in slow typical fast; do \
+	status=0; pids=""; for corner in slow typical fast; do \
 	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dcv_tile/views.tcl VIEW_CORNER=$$corner \
 	    VIEW_ODB=$< VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_DIR=$(TILE_VIEWS) \
-	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv_tile.views.sdc RUN_LOG_NAME_STEM=7_views_$$corner; \
-	done
+	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv_tile.views.sdc RUN_LOG_NAME_STEM=7_views_$$corner \
+	    > $(TILE_VIEWS).7_views_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(TILE_VIEWS).7_views_slow.out $(TILE_VIEWS).7_views_typical.out $(TILE_VIEWS).7_views_fast.out; \
+	rm -f $(TILE_VIEWS).7_views_*.out; \
+	exit $$status
 
 .PHONY: tile-check-floorplan
 tile-check-floorplan: $(TILE_RESULTS)/3_place.odb
