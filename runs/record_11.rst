@@ -291,7 +291,7 @@ The build came to about 12 minutes inside the release's 5 hours, and the top's d
 - The tile's three views (``tile-views``) are written in three sessions at once, each still on one corner. On this build's tile (the trial's scratch folder) they took 3.6 minutes against 8.2, and every view and the LEF equalled those written one after another (``cmp``). With one session made to fail, the stage failed.
 - The other own checks and the hand-off views with the power measurement run as two streams rather than one. Run so on this build's databases in the recording clone, they ended after 15.9 and 28.3 minutes (against 24.7 and 34.4 one after the other beside sign-off), with the same ratios (idle 14.0%, half-masked 56.7%) and hand-off power reports, models, constraints and netlists equal to those of the build (``cmp``).
 
-The tile's layout stages and the top's key on the tile's flow files, so the change to the views' recipe reruns the tile's stages in a build folder kept from before it, with the same results.
+Every tile stage's key covers the tile's flow files, so the change to the views' recipe reruns the tile's stages in a build folder kept from before it, with the same results.
 
 Not run
 -------
