@@ -48,7 +48,7 @@ Release 1.1, closed so far:
 Open:
 
 - Flat timing at SS in `func` reads -2.9 ps in the recording build, inside tiles 8 and 0 (`signoff/pending`). The path from the last flop of a scan chain into the multiplier shares the net of the `scan_out[1]` buffer, so it carries the top's load on that port, which the tile's constraints take as 4 fF and the leakage recovery timed so. The recovery now times every tile output at 30 fF, above the top's longest wire on a tile output (24.5 fF); a trial on that build's tile gave +10.0 ps flat at SS (`runs/record_11.rst`). No full build has the fix yet.
-- Release 1.1's own build with that fix, its recorded figures if they move by more than `record` allows, the clean build within five hours, the hand-off from it and the tag `v1.1`. The recording build came to about 4 h 48 min with release runs in its place, 12 minutes inside the limit.
+- Release 1.1's own build with that fix, its recorded figures if they move by more than `record` allows, the clean build within five hours, the hand-off from it and the tag `v1.1`. The recording build came to about 4 h 48 min with release runs in its place, 12 minutes inside the limit; `make signoff` has since been changed to write the tile's three views side by side and to run the hand-off views beside the other own checks, which took 3.6 against 8.2 minutes and 28.3 against 59 on that build's databases, with the same results (`runs/record_11.rst`).
 - The tile's constraints and sign-off entry load every output with 4 fF, while the top hangs up to 24.5 fF of wire on `result_data` and 5.7 fF on `scan_out`. Only the leakage recovery and flat timing see the larger load inside the tile; the tile views time the outputs at every load of their tables.
 - Glitch power is left out of the budgets. A timed run of tile 0 over 500 cycles of the sustained job gave 25% more than the zero-delay run.
 - The new tile views take the early clock-to-output with no load on the pin, so at FF the top reads `result_data` hold as low as -7.4 ps where flat timing has +5.0 ps (release 1.0's databases), and the top repairs those paths with hold buffers it would not need by flat timing.
