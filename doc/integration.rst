@@ -13,7 +13,7 @@ The DMA gathers the coarse volume, the skip volume and the weights into the stre
 - send each strip's 128 skip voxels in the strip's local raster order, fine x first;
 - accept 256 fine beats a strip, with ``fine_tlast`` on each strip's last beat.
 
-The coarse stream carries each coarse row up to four times, because every window holds four rows. At most 272 coarse beats and 256 skip beats are needed every 432 cycles, so a DMA that keeps both streams at one beat a cycle whenever ``tready`` is high never limits throughput. The block holds the input streams, and computes ahead by at most two strips, while ``fine_tready`` is low.
+The coarse stream carries each coarse row up to four times, because every window holds four rows. At most 272 coarse beats and 256 skip beats are needed every 432 cycles, so a DMA that keeps both streams at one beat a cycle whenever ``tready`` is high never limits throughput. How far the block runs ahead while ``fine_tready`` is low is given in the interface document (Requests that meet).
 
 A layer change costs the 1,728 weight beats, which the block accepts only after the running job's last weight read. Queueing the next layer's weights behind the last coarse beat of a job is therefore safe.
 
@@ -47,12 +47,12 @@ Clocks and resets
      - low for at least 32 ``clk`` cycles, with both clocks running
    * - ``cfg_rst_n``
      - register-bus reset, synchronous to ``cfg_clk``
-     - low for at least 8 ``cfg_clk`` cycles, shared with the register master
+     - low for at least 8 ``cfg_clk`` cycles, shared with the register master, and at power-up asserted before ``rst_n`` is released
    * - ``scan_en``
      - SoC test controller
      - 0 in functional operation, 1 in scan shift with both clocks at 200 MHz
 
-``rst_n`` aborts a job, clears the registers and the stream buffers and leaves the weight memory undefined, so the weights must be sent again before the next START. The register master should not write CONTROL while it resets the core, because a START in flight at that moment can be repeated after the reset. ``cfg_rst_n`` resets only the register port. Both resets are taken through the block's own synchronizers into the other clock, so the SoC needs no reset sequencing between them beyond the minimum lengths.
+``rst_n`` aborts a job, clears the registers and the stream buffers and leaves the weight memory undefined, so the weights must be sent again before the next START. The register master should not write CONTROL while it resets the core, because a START in flight at that moment can be repeated after the reset. ``cfg_rst_n`` resets only the register port. Both resets are taken through the block's own synchronizers into the other clock, so once both have acted after power-up the SoC needs no reset sequencing between them beyond the minimum lengths.
 
 Pins
 ----

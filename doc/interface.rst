@@ -156,14 +156,14 @@ Register port
 
 The port uses a four-phase handshake on ``cfg_clk``. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and keeps all four stable until ``reg_ack`` is 1. It then lowers ``reg_req``, and the block lowers ``reg_ack``. The master may hold ``reg_req`` high for any time after the acknowledge. ``reg_rdata`` is valid while ``reg_ack`` is 1 after a read, and is zero after a write. The next request may be raised once ``reg_ack`` is 0.
 
-An access takes about ten ``cfg_clk`` cycles, because the request and the acknowledge each pass a two-flop synchronizer. The block performs the access in the ``clk`` domain exactly once for every acknowledge.
+The request and the acknowledge each pass a two-flop synchronizer. Outside resets, ``reg_ack`` rises at most six ``cfg_clk`` cycles after ``reg_req`` rises and falls two cycles after ``reg_req`` falls. The block performs the access in the ``clk`` domain exactly once for every acknowledge, except across a core reset (see `Resets`_).
 
 Jobs
 ----
 
 A job is set up by writing SIZE, MASK and the sixteen QUANT registers and is started by writing 1 to CONTROL.START. BUSY reads 1 from that write until the last fine beat of the job has been accepted. The job works from copies of SIZE and MASK taken at the START write, and loads the QUANT values into the tiles when it begins, after any weight set that it waits for. Writes to SIZE and MASK after START, and to QUANT once the job has begun, change only the next job.
 
-The weights of a layer are sent on the coarse stream as one weight set of 1,728 beats with ``coarse_tuser`` = 1. The block keeps one weight set. It accepts weight beats while no job is running, and during a job only after the job's last weight read, which comes during the last strip's last tap. A layer change therefore costs the 1,728 weight beats. A START that is written while a weight set has been partly received takes effect after the set's last beat, and BUSY reads 1 in the meantime. The coarse voxels of a job must follow the job's weights on the stream.
+The weights of a layer are sent on the coarse stream as one weight set of 1,728 beats with ``coarse_tuser`` = 1. The block keeps one weight set. It accepts weight beats while no job is running, and during a job only after the job's last weight read, which comes during the last strip's second-to-last tap. A layer change therefore costs the 1,728 weight beats. A START that is written while a weight set has been partly received takes effect after the set's last beat, and BUSY reads 1 in the meantime. The coarse voxels of a job must follow the job's weights on the stream.
 
 Coarse voxel beats (``coarse_tuser`` = 0) are accepted only while a job is running. Skip beats are accepted only while a job is running. A beat that arrives earlier waits with ``tready`` low.
 
@@ -210,18 +210,18 @@ Requests that meet
    * - coarse or skip beats beyond what the job needs
      - held until the next job starts, and taken as its data
    * - ``fine_tready`` low
-     - the block keeps the beat, computes ahead by at most two strips, then holds the input streams
+     - the block keeps the beat, computes ahead by at most two strips, takes the input of at most two more, then holds the input streams
    * - any stream beat while ``rst_n`` is low
-     - not accepted: every ``tready`` and ``fine_tvalid`` is 0 from the first clock edge at which ``rst_n`` is low to the first edge at which it is high again, and stays 0 until the block is ready. A beat transferred in the cycle before that first edge is lost with the other buffered beats
+     - not accepted: every ``tready`` and ``fine_tvalid`` is 0 from the first clock edge at which ``rst_n`` is low to the first edge at which it is high again, and stays 0 until the block is ready, which for weight beats is at most four ``clk`` cycles after ``rst_n`` rises. A beat transferred in the cycle before that first edge is lost with the other buffered beats
    * - register request while either reset is active
      - not accepted once the reset has passed the other domain's synchronizer, which takes up to about 16 ns. A request accepted just before that is completed after the reset.
 
 Resets
 ------
 
-Both resets are synchronous and active low. ``rst_n`` must be held low for at least 32 ``clk`` cycles, and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, so that each reaches the other domain's synchronizer and clears every handshake in flight. Both clocks must run during either reset.
+Both resets are synchronous and active low. ``rst_n`` must be held low for at least 32 ``clk`` cycles, and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, so that each reaches the other domain's synchronizer and clears every handshake in flight. Both clocks must run during either reset. ``cfg_clk`` may stop while no register transfer is in flight. At power-up, ``cfg_rst_n`` must be asserted before ``rst_n`` is released, because the register port's power-up state is random and could forward a transfer once the core leaves reset.
 
-``rst_n`` alone aborts any job, clears every register to its reset value, empties the stream buffers (partly received beats are lost) and leaves the weight memory undefined, so a full weight set must be sent before the next START. The register port keeps its state. A register transfer in flight when ``rst_n`` is asserted is acknowledged exactly once. Its access may be performed before the reset, and then cleared by it, after the reset, or both, because the port side repeats a request whose acknowledge was cleared by the reset. A START in flight is therefore able to start a job right after the reset, before any weights are loaded, so the master must not write CONTROL while it resets the core, or must reset again if BUSY reads 1 afterwards. A master that holds ``reg_req`` high after its acknowledge, across the reset, is not acknowledged again.
+``rst_n`` alone aborts any job, clears every register to its reset value, empties the stream buffers (partly received beats are lost) and leaves the weight memory undefined, so a full weight set must be sent before the next START. The register port keeps its state. A register transfer in flight when ``rst_n`` is asserted is acknowledged exactly once. Its access may be performed before the reset, and then cleared by it, after the reset, or both, because the port side repeats a request whose acknowledge was cleared by the reset. A START in flight is therefore able to start a job right after the reset, before any weights are loaded, so the master must not write CONTROL while it resets the core, or must reset again if BUSY reads 1 afterwards. A master that holds ``reg_req`` high after its acknowledge, across the reset, is not acknowledged again and its access is not performed again.
 
 ``cfg_rst_n`` alone resets the register port. A running job and the register values are not affected. A register transfer in flight when ``cfg_rst_n`` is asserted is never acknowledged, and its write may or may not have been performed. After the reset the port accepts a request only once it has seen ``reg_req`` low, so the master, which shares this reset, must lower ``reg_req`` during it.
 

@@ -51,7 +51,7 @@ def size_register(width, height, depth):
 
 
 def decode_size(value):
-    return POSITIONS * ((value & 0xFF) + 1), ((value >> 8) & 0xFF) + 1, ((value >> 16) & 0xFF) + 1
+    return POSITIONS * ((value & 0x3) + 1), ((value >> 8) & 0x3F) + 1, ((value >> 16) & 0x3F) + 1
 
 
 def quant_register(mult, shift):

@@ -305,6 +305,8 @@ def test_registers():
     assert model.size_register(16, 1, 1) == 0
     assert model.size_register(48, 64, 2) == 0x013F02
     assert model.decode_size(0x013F02) == (48, 64, 2)
+    assert model.decode_size(0xFFC0C0FC) == (16, 1, 1)
+    assert model.decode_size(0xFFFFFFFF) == (64, 64, 64)
     assert model.quant_register(0xFFFF, 31) == 0x1FFFFF
     assert model.quant_register(1, 0) == 1
 
