@@ -8,14 +8,14 @@ DMA
 
 The DMA gathers the coarse volume, the skip volume and the weights into the stream orders of the interface document and scatters the fine stream back. For each job it must:
 
-- send the layer's weight set (1,728 beats, ``coarse_tuser`` = 1) ahead of the job's coarse voxels, or skip it when the layer's weights are already loaded;
+- send the layer's weight set (1,728 beats, ``coarse_tuser`` = 1) ahead of the job's coarse voxels, before or after the START write, or skip it when the layer's weights are already loaded (never for the first job after ``rst_n``);
 - send the coarse voxels window by window and strip by strip, repeating the column shared by two strips (17 columns a strip, 16 for a window's last strip) and leaving out rows outside the volume;
 - send each strip's 128 skip voxels in the strip's local raster order, fine x first;
 - accept 256 fine beats a strip, with ``fine_tlast`` on each strip's last beat.
 
 The coarse stream carries each coarse row up to four times, because every window holds four rows. At most 272 coarse beats and 256 skip beats are needed every 432 cycles, so a DMA that keeps both streams at one beat a cycle whenever ``tready`` is high never limits throughput. How far the block runs ahead while ``fine_tready`` is low is given in the interface document (Requests that meet).
 
-A layer change costs the 1,728 weight beats, which the block accepts only after the running job's last weight read. Queueing the next layer's weights behind the last coarse beat of a job is therefore safe.
+A layer change costs the 1,728 weight beats, which the block accepts only after the running job's last weight read. The next layer's weights may be queued behind the last coarse beat of a job, but never ahead of it, because the block takes a weight beat offered in place of one of the job's voxel beats and the job then stops.
 
 Register programming
 --------------------
@@ -25,7 +25,7 @@ Register programming
 3. Start the DMA channels. Weights, if sent, must come first on the coarse stream.
 4. Poll STATUS.BUSY, or count the fine strips, until the job ends.
 
-A START written while a weight set is still arriving takes effect after the set's last beat.
+The DMA channels may also be started before step 2. The job takes any weight set that reaches the head of the coarse stream ahead of its voxels, and begins after the set's last beat.
 
 Clocks and resets
 -----------------

@@ -163,7 +163,9 @@ Jobs
 
 A job is set up by writing SIZE, MASK and the sixteen QUANT registers and is started by writing 1 to CONTROL.START. BUSY reads 1 from that write until the last fine beat of the job has been accepted. The job works from copies of SIZE and MASK taken at the START write, and loads the QUANT values into the tiles when it begins, after any weight set that it waits for. Writes to SIZE and MASK after START, and to QUANT once the job has begun, change only the next job.
 
-The weights of a layer are sent on the coarse stream as one weight set of 1,728 beats with ``coarse_tuser`` = 1. The block keeps one weight set. It accepts weight beats while no job is running, and during a job only after the job's last weight read, which comes during the last strip's second-to-last tap. A layer change therefore costs the 1,728 weight beats. A START that is written while a weight set has been partly received takes effect after the set's last beat, and BUSY reads 1 in the meantime. The coarse voxels of a job must follow the job's weights on the stream.
+The weights of a layer are sent on the coarse stream as one weight set of 1,728 beats with ``coarse_tuser`` = 1. The block keeps one weight set, and a job runs with the set that stands ahead of its coarse voxels on the stream. After START the job waits, with BUSY at 1, until a coarse voxel beat is offered at the head of the stream. Any weight set offered before that beat, whole or in part, is taken first, so the DMA may send the set before or after the START write. The job then loads QUANT and begins. After ``rst_n`` the block holds no weight set, so the first job must have one on the stream.
+
+During a job the block accepts weight beats only after the job's last weight read, which comes during the last strip's second-to-last tap, so a layer change costs the 1,728 weight beats. The next set must follow the job's last coarse voxel beat. The block raises ``coarse_tready`` for each of the job's voxel beats before the beat shows its kind, so a weight beat offered in place of one of them is taken as the next beat, and the job then cannot finish until ``rst_n``.
 
 Coarse voxel beats (``coarse_tuser`` = 0) are accepted only while a job is running. Skip beats are accepted only while a job is running. A beat that arrives earlier waits with ``tready`` low.
 
@@ -197,14 +199,16 @@ Requests that meet
      - outcome
    * - START while BUSY is 1
      - ignored, the running job is not affected
-   * - START while a weight set is partly received
-     - the job starts after the set's last beat, BUSY is 1 from the write
+   * - START before or while the weight set arrives
+     - the job takes the set and begins with it once a coarse voxel beat follows, BUSY is 1 from the write
    * - write to SIZE, MASK or QUANT while BUSY is 1
      - the register takes the value at once. A running job is not affected, except that QUANT written while the job still waits for its weight set reaches that job
    * - read of STATUS during a job
      - BUSY is 1 and STRIPS counts the strips sent so far
-   * - weight beats during a job
+   * - weight beats after a job's last coarse voxel beat
      - held with ``coarse_tready`` low until the job's last weight read, then accepted while the job finishes
+   * - weight beat before a job's last coarse voxel beat
+     - taken in place of the voxel beat, after which the job cannot finish until ``rst_n``
    * - coarse voxel or skip beats while no job is running
      - held with ``tready`` low until a job starts
    * - coarse or skip beats beyond what the job needs

@@ -51,6 +51,8 @@ Each tile holds current-tap and next-tap weight registers. During positions 0 to
 
 The block keeps one weight set (216 of 256 words). The coarse loader therefore holds a weight beat with ``coarse_tready`` low until the running job's last weight read, which comes during the last strip's second-to-last tap. A layer change costs the 1,728 weight beats.
 
+A started job stays pending until a coarse voxel beat waits at the head of the stream. A weight set that comes first is taken while the job is pending, and the job begins after its last beat. Because ``coarse_tready`` is a flop, the loader raises it for the job's next voxel beat before that beat shows its kind, which keeps the stream at one beat a cycle. The stream order therefore has to put the job's voxel beats ahead of the next weight set.
+
 Requantization parameters are written to the QUANT registers and loaded into each tile's parameter register over the weight port when the job starts. Masked tiles receive no control for the whole job, so their clock gates stay closed. Their result bytes are forced to zero where the top captures them, from a copy of MASK taken at start, because a gated tile keeps its last result.
 
 Memories

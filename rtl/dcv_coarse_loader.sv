@@ -150,7 +150,8 @@ module dcv_coarse_loader (
   // FLOW CONTROL
   // tready is a flop, so the kind of the next beat is taken from a beat held on the port, else
   // from the stream order: the rest of a weight set, then the job's coarse data. Between the two
-  // it waits a cycle for the beat to show its kind.
+  // it waits a cycle for the beat to show its kind. A started job stays pending until the beat at
+  // the head of the stream shows whether a weight set comes first.
   logic       flow_clk;
   logic [1:0] ahead;
   logic [1:0] ahead_next;
@@ -165,7 +166,7 @@ module dcv_coarse_loader (
   assign ahead_next = ahead + {1'b0, strip_end} - {1'b0, act_strip_done};
   assign data_done_next = !job_begin && (data_done || (strip_end && final_strip));
   assign beat_held = coarse_tvalid && !accept;
-  assign weight_ok_next = weights_allowed && !(job_pending && !weight_set_open);
+  assign weight_ok_next = weights_allowed;
   assign data_expected_next = job_active && !data_done_next;
   assign data_ok_next = data_expected_next && ahead_next != 2'd2;
 
@@ -198,7 +199,7 @@ module dcv_coarse_loader (
       ready_q <= ready_next;
       ahead <= job_begin ? 2'd0 : ahead_next;
       data_done <= data_done_next;
-      weights_quiet <= job_pending && !weight_set_open && !(weight_accept && odd_beat);
+      weights_quiet <= job_pending && !weight_set_open && coarse_tvalid && !coarse_tuser;
       coarse_strip_stored <= strip_end;
     end
 

@@ -236,6 +236,30 @@ module dcv_tb;
       fine_valid_cycles++;
   end
 
+  // WEIGHT BEATS DURING A JOB
+  // While job_voxels is set, no weight beat may be taken between the running job's first and last
+  // voxel beat. Counted at the port, so that a beat taken in the cycle of a check is counted once.
+
+  int voxels_taken = 0;
+  int job_voxels_from = 0;
+  int job_voxels = 0;
+
+  always @(posedge clk) begin
+    if (coarse_tvalid && coarse_tready) begin
+      if (!coarse_tuser)
+        voxels_taken++;
+      else if (job_voxels > 0)
+        check(voxels_taken <= job_voxels_from || voxels_taken >= job_voxels_from + job_voxels,
+              $sformatf("weight beat taken with %0d of the job's %0d voxel beats taken",
+                        voxels_taken - job_voxels_from, job_voxels));
+    end
+  end
+
+  task automatic watch_job(input int job);
+    job_voxels_from = voxels_taken;
+    job_voxels = coarse_beats[job];
+  endtask
+
   // RESETS
   // Driven on the falling edge, as every input the main thread drives.
 
@@ -658,7 +682,7 @@ module dcv_tb;
     int job_end;
 
     read_case("layers");
-    watchdog_cycles = 25000;
+    watchdog_cycles = 45000;
     program_job(0);
     queue_weights(0, 0, WEIGHT_BEATS);
     wait_weights(WEIGHT_BEATS, 4 * WEIGHT_BEATS);
@@ -670,6 +694,7 @@ module dcv_tb;
     queue_skip(1);
     queue_fine(1);
     coarse_source.clear_marks();
+    watch_job(0);
     start_job();
     wait_running(0, 2000);
     program_job(1);
@@ -677,6 +702,7 @@ module dcv_tb;
     wait_jobs(1, job_limit(0));
     job_end = fine_sink.last_accept_cycle;
     wait_idle(4 * WEIGHT_BEATS);
+    watch_job(1);
     start_job();
     wait_jobs(2, job_limit(1));
     expect_status(1'b0, job_strips(1));
@@ -687,6 +713,25 @@ module dcv_tb;
              coarse_source.last_weight_cycle - coarse_source.first_weight_cycle + 1, WEIGHT_BEATS);
     $display("layers: layer change cost %0d cycles, from the last fine beat of job 0 to the last weight beat",
              coarse_source.last_weight_cycle - job_end);
+
+    // START ahead of the weight set
+    // The order of the integration notes: START, then the weight set and the voxels behind it,
+    // offered from the acknowledge on and 150 cycles after it. Then once more after rst_n, which
+    // leaves the weight memory undefined.
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        job_voxels = 0;
+        core_reset();
+      end
+      program_job(round % 2);
+      watch_job(round % 2);
+      start_job();
+      wait_cycles(round == 1 ? 150 : 0);
+      queue_job(round % 2);
+      wait_jobs(fine_sink.jobs_done + 1, job_limit(round % 2));
+      expect_status(1'b0, job_strips(round % 2));
+    end
+    $display("layers: %0d jobs with START ahead of their weight sets", 3);
   endtask
 
   // MASK RUN
