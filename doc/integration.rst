@@ -108,6 +108,8 @@ Port budgets are the SoC's side of each path, counted from the mean clock arriva
 
 The repository's SDC files set each budget against the mean clock arrival at the block's registers through a helper of the sign-off tool (``at_mean_arrival``). The hand-off's SDC files are the same constraints as read on the final database, with each budget's reference written out, and the Liberty models carry the same budgets as the arcs' setup and hold values.
 
+In the shift mode, the hand-off's ``dcv.shift.sdc`` holds the scan enable at 1 on the SE pin of every scan flop and on each tile's ``scan_en`` pin, not on the ``scan_en`` port. OpenSTA passes no clock edge through the kit's ICG cells while their test enable is held at 1, so with the port held, every register behind a clock gate would be unclocked without a warning and the budgets would count from the ungated registers alone. The SoC's own shift-mode constraints must hold the enable the same way when the block is timed with the kit's libraries.
+
 Power
 -----
 
