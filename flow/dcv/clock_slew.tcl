@@ -126,6 +126,11 @@ proc clock_slew_repair { limit buffer_cell { merge 0 } } {
         set ys [expr { $ys + $y }]
         lappend group_pins $pin
       }
+      # Pins moved in the database leave the parasitics estimate behind them, and
+      # insert_buffer then stops with EST-0104, so the estimate is made again.
+      if { $moved > 0 } {
+        estimate_parasitics -placement
+      }
       set x [expr { $xs / [llength $members] }]
       set y [expr { $ys / [llength $members] }]
       set name clock_slew_$count
