@@ -6,19 +6,19 @@ dcv,bench_mask_to_ns,10074
 dcv,bench_sustained_cycles,28199
 dcv,bench_workload_from_ns,2772
 dcv,bench_workload_to_ns,30942
-dcv,cell_area_um2,4592.47
+dcv,cell_area_um2,4488.22
 dcv,core_area_um2,157884
 dcv,die_area_um2,161348
 dcv,excepted_endpoints,1824
 dcv,exceptions,19
-dcv,hold_slack_ns,0.004145
+dcv,hold_slack_ns,0.002379
 dcv,max_delays_ns,1
 dcv,period_ns,1
-dcv,power_mw,236.835
-dcv,setup_slack_ns,0.01155
-dcv,synth_cells,17859
+dcv,power_mw,235.713
+dcv,setup_slack_ns,0.024191
+dcv,synth_cells,17856
 dcv,timed_endpoints,37940
-dcv,wire_length_um,765031
+dcv,wire_length_um,753381
 dcv_tile,bench_idle_from_ns,971
 dcv_tile,bench_idle_to_ns,10896
 dcv_tile,bench_mask_from_ns,7774
