@@ -124,34 +124,34 @@ The block has one supply, VDD and VSS at 0.63 V in the SS corner (0.7 V typical)
      - of which the 16 tiles
      - at SS
    * - full load, sustained 16 x 8 x 8 workload (``workload``)
-     - 254.8 mW
-     - 205.7 mW
-     - 177.0 mW
-     - 233.6 mW
+     - 237.3 mW
+     - 188.3 mW
+     - 160.9 mW
+     - 206.8 mW
    * - idle, clocks running and streams empty (``idle``)
-     - 69.6 mW
-     - 20.6 mW
-     - 15.9 mW
-     - 82.2 mW
+     - 67.7 mW
+     - 18.7 mW
+     - 13.9 mW
+     - 70.8 mW
    * - half-masked 8-channel layer (``mask``)
-     - 131.9 mW
-     - 82.8 mW
-     - 67.1 mW
-     - 132.8 mW
+     - 125.4 mW
+     - 76.3 mW
+     - 60.9 mW
+     - 117.1 mW
 
-Each figure is the top plus the 16 tiles, measured on release 1.0's databases (the clean build at commit 6e75a9f, equal to the release build at f250bc3) with the routed parasitics of both levels. Every net of every tile takes its activity from a zero-delay run of the final tile netlist, driven cycle by cycle from that tile's pins in the RTL run of the mode, with the tile's outputs checked against the RTL at every cycle. The top's registers, clock gates, SRAM outputs and inputs take the RTL run's activity, and the timer carries it through the top's own logic. The SRAM power is the kit's fakeram Liberty view plus the specification's 1.5 mW for each 256x128 macro and 0.8 mW for each 256x64, so every figure that includes the macros is an estimate. ``make power-ratios`` (SS) and the hand-off's power reports (TT) measure them this way. The run record "Power by gate-level activity in every tile" gives each tile's figure and the split against sign-off.
+Each figure is the top plus the 16 tiles, measured on the databases of the build at commit 1f53ccb (run record "Coarse loader fix: layout and sign-off of both levels") with the routed parasitics of both levels. Every net of every tile takes its activity from a zero-delay run of the final tile netlist, driven cycle by cycle from that tile's pins in the RTL run of the mode, with the tile's outputs checked against the RTL at every cycle. The top's registers, clock gates, SRAM outputs and inputs take the RTL run's activity, and the timer carries it through the top's own logic. The SRAM power is the kit's fakeram Liberty view plus the specification's 1.5 mW for each 256x128 macro and 0.8 mW for each 256x64, so every figure that includes the macros is an estimate. ``make power-ratios`` (SS) and the hand-off's power reports (TT) measure them this way. The run record "Power by gate-level activity in every tile" gives each tile's figure and the split against sign-off.
 
 The budgets leave out:
 
 - Glitch power. The tile runs have no delays. A run of tile 0 with the TT cell and wire delays of its final netlist, over the first 500 cycles of the sustained job, gave that tile 9.2 mW against 7.4 mW without delays (25% more), nearly all of the difference in the combinational logic. The other tiles and the rest of the job were not run, so nothing is added for it.
-- Gate-level activity in the top. The timer propagates the top's combinational activity from its registers. At full load the top's own cells come to 28.7 mW, against 29.3 mW in sign-off's gate-level run.
+- Gate-level activity in the top. The timer propagates the top's combinational activity from its registers. On release 1.0's databases the top's own cells came to 28.7 mW at full load this way, against 29.3 mW in sign-off's gate-level run.
 - The FF corner.
 
-The full-load budget is 1.8 mW (0.7%) above sign-off's power figure of 253.0 mW, which its static IR check used. The totals agree because two differences cancel. Sign-off counts every tile at tile 0's figure over the whole run (10.89 mW, reset and weight loading included), where the block's figure takes each tile over the job alone, 11.86 mW for tile 0. Tiles 3 and 10, whose channels the workload barely uses, draw 6.0 mW each. Idle and the half-masked layer have no sign-off figure.
+The full-load budget is 1.6 mW (0.7%) above sign-off's power figure of 235.7 mW, which its static IR check used. Sign-off counts every tile at tile 0's figure over the whole run (9.90 mW, reset and weight loading included), where the block's figure takes each tile over the job alone, 10.79 mW for tile 0. Tiles 3 and 10, whose channels the workload barely uses, draw 5.4 mW each. Idle and the half-masked layer have no sign-off figure.
 
-At SS, idle standard-cell power is 18.0% of full load, above the specification's 15%, while the half-masked layer is 56.8% (limit 62%) and the top's share of full load 31.5%. Idle power itself is what the earlier method gave, 33.2 mW of standard cells at SS. More than half of it is leakage (17.4 mW), and most of the rest is the tiles' ungated clock tree (10.6 mW). The ratio rose because the full load fell from 446 mW to 184 mW of standard cells once the tiles' logic took its simulated activity. At TT the ratios are 10.0% and 51.8%.
+At SS, idle standard-cell power is 13.8% of full load (specification: at most 15%) and the half-masked layer 56.6% (at most 62%). The tile's leakage recovery, which moves cells with timing margin to slower threshold voltages, brings the idle figure under its limit.
 
-Static IR drop at full load is 1.28% on VDD and 1.35% on VSS (release build at commit f250bc3), with sign-off's power figure spread over the layout.
+Static IR drop at full load is 1.28% on VDD and 1.53% on VSS, with sign-off's power figure spread over the layout.
 
 Layout
 ------

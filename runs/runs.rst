@@ -306,3 +306,13 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - 0 (router and sign-off ``drc``, 326 of 1,628 windows)
      - 4,592.5 um2 of the top's own cells; 32,304 hold buffers over both levels; idle 14.0% at SS
      - record_11.rst
+   * - tile and top (coarse loader fix, hand-off shift constraints)
+     - tile stages at 70c8e13, top and sign-off at 1f53ccb, ``make signoff`` in a fresh clone, 2 h 40 min
+     - GDS of both levels; SIGNOFF PASS dcv_tile (release); the top's first release run fails ``record`` alone (cell area 2.3% below), SIGNOFF PASS dcv in a recording run on the same databases; every own check passes; hand-off views
+     - tile +10.0, top +24.2 (sign-off); flat +10.0 at SS
+     - 0
+     - tile +9.4, top +2.4 (sign-off); flat +6.2
+     - 0
+     - 0 (router and sign-off ``drc``, sampled windows)
+     - 4,488.2 um2 of the top's own cells; 31,623 hold buffers over both levels; idle 13.8% at SS
+     - loader_build.rst
