@@ -117,7 +117,13 @@ With the recorded figures committed (45c1e6a), the tile's release run was repeat
     FAIL  record       21 of 22 items passed, 0 s
             fail power_mw: 77.268, recorded as 235.71 (within 4.71)
 
-Every other check of that run passed. A third release run of the top, alone on the same databases, was started after it.
+Every other check of that run passed. A third release run of the top, alone on the same databases at 45c1e6a, signed it off::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS dcv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff-publish`` then published the hand-off from the judged databases of both levels (``MANIFEST.txt``, 23 files).
 
 Not run
 -------

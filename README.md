@@ -6,7 +6,7 @@ Alkmaar-DCV is the transposed-convolution engine of a stereo-depth SoC's cost-vo
 
 Release 1.0 comes from one clean build: `make signoff` in a fresh clone of commit f250bc3 with an empty `build/`, both levels from the RTL to GDS, judged against sign-off's release bars, in 5 h 22 min on 15 cores (`runs/release_build.rst`). Both levels sign off there: `SIGNOFF PASS dcv_tile` (28 checks) and `SIGNOFF PASS dcv` (30 checks), with `lock` and the outline goals judged, and every own check passes. The hand-off views and power reports come from those databases (`doc/release.rst`). A second clean build, at commit 6e75a9f, repeated its databases byte for byte in 4 h 28 min (`runs/timed_build.rst`).
 
-The present design adds to release 1.0 the coarse loader's fix for a START written ahead of the weight set, tile timing views and hand-off models that bound the netlist at both slew ends (`runs/view_check.rst`), one power figure per mode with every tile at its own gate-level activity (`runs/power_method.rst`), half of release 1.0's hold buffers (`runs/hold_trials.rst`, `runs/tile_input_min.rst`) and the tile's leakage recovery (`runs/record_11.rst`). Its build at commit 1f53ccb (`runs/loader_build.rst`), from an empty `build/`, signs off the tile against the release bars and passes every own check. The top passes every check of its release run but `record`, whose figures have since been recorded from the same databases (Status). No release tag has been set on it.
+The present design adds to release 1.0 the coarse loader's fix for a START written ahead of the weight set, tile timing views and hand-off models that bound the netlist at both slew ends (`runs/view_check.rst`), one power figure per mode with every tile at its own gate-level activity (`runs/power_method.rst`), half of release 1.0's hold buffers (`runs/hold_trials.rst`, `runs/tile_input_min.rst`) and the tile's leakage recovery (`runs/record_11.rst`). Its build at commit 1f53ccb (`runs/loader_build.rst`), from an empty `build/`, signs off both levels against the release bars, passes every own check and publishes the hand-off from the judged databases. No release tag has been set on it.
 
 ## Targets
 
@@ -19,7 +19,7 @@ Measured on the build at commit 1f53ccb (`runs/loader_build.rst`), with release 
 | sustained throughput, 64 x 4 x 4 | at most 28,672 cycles | 28,214 cycles | the same | testbench `wide` (`runs/function.rst`) |
 | coverage | 90% lines and branches | 99.4% lines, 99.1% branches | the same | sign-off `coverage` |
 | clock, tile | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +10.0 ps, hold +9.4 ps over both modes and three corners | +42.4 ps, +15.6 ps | sign-off `slack` |
-| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +24.2 ps, hold +2.4 ps over both modes and three corners (recording run), tiles by their timing models; flat with the tile netlists: +10.0 ps setup at SS, +6.2 ps hold at FF | +4.2 ps, +7.3 ps; flat +4.2 ps, +5.0 ps | sign-off `slack`, `make flat-timing` |
+| clock, top | 1.0 ns at SS, 5% OCV, 30 ps uncertainty | setup +24.2 ps, hold +2.4 ps over both modes and three corners, tiles by their timing models; flat with the tile netlists: +10.0 ps setup at SS, +6.2 ps hold at FF | +4.2 ps, +7.3 ps; flat +4.2 ps, +5.0 ps | sign-off `slack`, `make flat-timing` |
 | outline, tile | at most 6,700 um2 | 6,512.7 um2 (64.152 x 101.520 um) | the same | sign-off `goals` |
 | outline, top | at most 165,000 um2 | 161,347.6 um2 (369.792 x 436.320 um) | the same | sign-off `goals` |
 | tile utilization | 58 +- 3% | 56.7% on the final database (outline derived at 54%) | 59.3% | `make check-channels` |
@@ -40,7 +40,7 @@ Closed: the specification, the interface, the model and its vectors, the RTL of 
 The build at commit 1f53ccb (`runs/loader_build.rst`):
 
 - `make signoff` in a fresh clone with an empty `build/`. The tile's stages ran first, at 70c8e13, whose tile inputs are those of 1f53ccb by their stage keys. The top's tree stage stopped once on this machine's OpenROAD (EST-0104 after pins were moved in the database), which 1f53ccb mends. The second `make signoff` kept the tile's stages and built the top from synthesis. The tile's stages took 45 minutes and the top's 70, and the top's sign-off, the own checks and the hand-off views 45 more, 2 h 40 min in all.
-- `SIGNOFF PASS dcv_tile` (28 checks, `record` 21 of 21). The top's release run passed every check but `record`, because its cell area fell 2.3% below the recorded 4,592.5 um2. Its figures were recorded from the same databases in a run of their own (`SIGNOFF PASS dcv`, 29 checks) and committed in `runs/signoff.csv`. The second release run of the top failed `levels` and `record` because a repeated tile release run emptied the tile's sign-off folder while it ran; a third, alone, had not ended when this was written (`runs/loader_build.rst`). The hand-off views are written from these databases, and `make handoff-publish` waits for the top's release verdict.
+- `SIGNOFF PASS dcv_tile` (28 checks, `record` 21 of 21). The top's release run passed every check but `record`, because its cell area fell 2.3% below the recorded 4,592.5 um2. Its figures were recorded from the same databases in a run of their own (`SIGNOFF PASS dcv`, 29 checks) and committed in `runs/signoff.csv`. A second release run of the top failed `levels` and `record` because a repeated tile release run emptied the tile's sign-off folder while it ran. A third, alone on the same databases at 45c1e6a, gave `SIGNOFF PASS dcv` (30 checks, `record` 22 of 22), and `make handoff-publish` published the hand-off, 23 files (`runs/loader_build.rst`).
 - Every own check passes: flat timing in both modes at SS and FF, the flat clock, the view check at every tile pin and block port, clock gating, SLVT, the power ratios, the channels and both scan flushes.
 - The hand-off's shift constraints now count every budget from a clocked register, the register port's from the same register as sign-off's.
 
