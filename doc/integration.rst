@@ -106,9 +106,9 @@ Port budgets are the SoC's side of each path, counted from the mean clock arriva
      - 400 ps
      - 2.0 ns
 
-The repository's SDC files set each budget against the mean clock arrival at the block's registers through a helper of the sign-off tool (``at_mean_arrival``). The hand-off's SDC files are the same constraints as read on the final database, with each budget's reference written out, and the Liberty models carry the same budgets as the arcs' setup and hold values.
+The repository's SDC files set each budget against the register nearest the mean clock arrival through a helper of the sign-off tool (``at_mean_arrival``). That register differs between corners (``row_act[235]``, ``row_act[161]`` and ``row_act[213]`` of the activation fan-out for ``clk`` at SS, TT and FF in the present build), so the hand-off has one SDC file for each mode and corner. Each is the mode's constraints as read on the final database with that corner alone, as sign-off reads them, with each budget's reference written out, and ``make handoff-publish`` stops unless every budget and reference equals the one in sign-off's run of that mode and corner. The Liberty models carry the same budgets as the arcs' setup and hold values.
 
-In the shift mode, the hand-off's ``dcv.shift.sdc`` holds the scan enable at 1 on the SE pin of every scan flop and on each tile's ``scan_en`` pin, not on the ``scan_en`` port. OpenSTA passes no clock edge through the kit's ICG cells while their test enable is held at 1, so with the port held, every register behind a clock gate would be unclocked without a warning and the budgets would count from the ungated registers alone. The SoC's own shift-mode constraints must hold the enable the same way when the block is timed with the kit's libraries.
+In the shift mode, the hand-off's ``dcv.shift.*.sdc`` files hold the scan enable at 1 on the SE pin of every scan flop and on each tile's ``scan_en`` pin, not on the ``scan_en`` port. OpenSTA passes no clock edge through the kit's ICG cells while their test enable is held at 1, so with the port held, every register behind a clock gate would be unclocked without a warning and the budgets would count from the ungated registers alone. The SoC's own shift-mode constraints must hold the enable the same way when the block is timed with the kit's libraries.
 
 Power
 -----
@@ -182,8 +182,8 @@ Views
      - the same netlists with VDD and VSS on every cell, for supply-aware simulation and LVS at the next level
    * - ``dcv.spef``, ``dcv_tile.spef``
      - parasitics of each level; the kit has one RC set, so one file serves every corner
-   * - ``dcv.func.sdc``, ``dcv.shift.sdc``
-     - the two modes' constraints as read on the final database, with every budget resolved against a register pin of this layout, so they hold for this database only
+   * - ``dcv.func.slow.sdc``, ``dcv.func.typical.sdc``, ``dcv.func.fast.sdc``, and the same for ``shift``
+     - each mode's constraints as read on the final database at SS, TT and FF, with every budget resolved against a register pin of this layout, so they hold for this database only
    * - ``power/``
      - the power reports of the three testbench runs and their summary (see Power)
    * - ``MANIFEST.txt``

@@ -81,8 +81,8 @@ build-dcv:
 # make handoff-views writes the views of both levels from the final databases
 # into HANDOFF_WORK: the top's views in sessions of their own, with their logs
 # and filtered constraints, the netlists with supplies, the resolved SDC of
-# each mode and the power measurement; it first records the digest of every
-# file that it reads. make handoff-publish then checks that those files are
+# each mode and corner and the power measurement; it first records the digest
+# of every file that it reads. make handoff-publish then checks that those files are
 # unchanged and that each is the one its level's sign-off judged (a database
 # that sign-off read must have the digest in its report's inputs, and a
 # netlist or SPEF that it did not read stands with its level's database), and
@@ -105,6 +105,14 @@ HANDOFF_DATABASES = --report dcv=$(HANDOFF_DCV_REPORT) --report dcv_tile=$(HANDO
   --file tile_$(corner)_lib=$(TILE_VIEWS)/dcv_tile_$(corner).lib) \
   --tied top_v=top_odb --tied top_spef=top_odb --tied tile_v=tile_odb --tied tile_spef=tile_odb \
   --inform func_sdc=flow/sdc/dcv.func.sdc --inform shift_sdc=flow/sdc/dcv.shift.sdc
+
+# Each mode's constraints are written for each corner, and their port budgets
+# must be those that sign-off read in its run of that mode and corner.
+HANDOFF_CORNERS = slow:SS typical:TT fast:FF
+HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/dcv.$(mode).$(firstword $(subst :, ,$(corner))).sdc))
+HANDOFF_SDC_PAIRS = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+  --pair $(HANDOFF_WORK)/dcv.$(mode).$(firstword $(subst :, ,$(corner))).sdc=$(dir $(HANDOFF_DCV_REPORT))timing/$(mode)/$(lastword $(subst :, ,$(corner)))/effective.sdc))
 
 .PHONY: handoff-views handoff-publish
 handoff:
@@ -132,11 +140,11 @@ handoff-views:
 	    VIEW_ODB=$(DCV_FINAL).odb VIEW_SPEF=$(DCV_FINAL).spef VIEW_DIR=$(HANDOFF_WORK) \
 	    VIEW_SDC=$(CURDIR)/flow/sdc/dcv.func.sdc RUN_LOG_NAME_STEM=7_handoff_$$corner; \
 	done
-	set -e; for mode in func shift; do \
-	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl VIEW_ODB=$(DCV_FINAL).odb \
-	    VIEW_SPEF=$(DCV_FINAL).spef VIEW_SDC=$(CURDIR)/flow/sdc/dcv.$$mode.sdc VIEW_OUT=$(HANDOFF_WORK)/dcv.$$mode.sdc \
-	    RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode; \
-	done
+	set -e; for mode in func shift; do for corner in slow typical fast; do \
+	  $(DCV_FLOW) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(DCV_FINAL).odb VIEW_SPEF=$(DCV_FINAL).spef VIEW_SDC=$(CURDIR)/flow/sdc/dcv.$$mode.sdc \
+	    VIEW_OUT=$(HANDOFF_WORK)/dcv.$$mode.$$corner.sdc RUN_LOG_NAME_STEM=7_handoff_sdc_$${mode}_$$corner; \
+	done; done
 
 	$(MAKE) --no-print-directory power-measure
 
@@ -145,6 +153,8 @@ handoff-publish:
 	sha256sum --quiet -c $(HANDOFF_WORK)/inputs.sha256 || \
 	  (echo "A file changed after the views in $(HANDOFF_WORK) were written from it" && false)
 	python3 scripts/handoff_check.py $(HANDOFF_DATABASES) --json $(HANDOFF_WORK)/databases.json
+	python3 scripts/handoff_sdc_check.py $(HANDOFF_SDC_PAIRS) > $(HANDOFF_WORK)/sdc_check.log; \
+	  status=$$?; cat $(HANDOFF_WORK)/sdc_check.log; exit $$status
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(DCV_FINAL).gds $(HANDOFF)/dcv.gds
@@ -157,7 +167,7 @@ handoff-publish:
 	cp $(TILE_FINAL).spef $(HANDOFF)/dcv_tile.spef
 	cp $(HANDOFF_WORK)/dcv.pg.v $(HANDOFF_WORK)/dcv_tile.pg.v $(HANDOFF_WORK)/dcv.lef $(HANDOFF)/
 	cp $(foreach corner,slow typical fast,$(HANDOFF_WORK)/dcv_$(corner).lib) $(HANDOFF)/
-	cp $(HANDOFF_WORK)/dcv.func.sdc $(HANDOFF_WORK)/dcv.shift.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDC) $(HANDOFF)/
 	$(MAKE) --no-print-directory power-reports
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/databases.json $(HANDOFF_WORK)/gds.log
 

@@ -27,8 +27,12 @@ FILES = [
     ("dcv_tile.pg.v", ["tile_odb"], "netlist of the tile with supply ports and pins, physical-only cells included"),
     ("dcv.spef", ["top_spef"], "parasitics of the top for SS, TT and FF (the kit has one RC set)"),
     ("dcv_tile.spef", ["tile_spef"], "parasitics of the tile for SS, TT and FF (the kit has one RC set)"),
-    ("dcv.func.sdc", ["top_odb", "top_spef", "func_sdc"], "functional mode, resolved on the database (write_sdc)"),
-    ("dcv.shift.sdc", ["top_odb", "top_spef", "shift_sdc"], "scan shift mode, resolved on the database"),
+    ("dcv.func.slow.sdc", ["top_odb", "top_spef", "func_sdc"], "functional mode at SS, resolved on the database (write_sdc)"),
+    ("dcv.func.typical.sdc", ["top_odb", "top_spef", "func_sdc"], "functional mode at TT"),
+    ("dcv.func.fast.sdc", ["top_odb", "top_spef", "func_sdc"], "functional mode at FF"),
+    ("dcv.shift.slow.sdc", ["top_odb", "top_spef", "shift_sdc"], "scan shift mode at SS"),
+    ("dcv.shift.typical.sdc", ["top_odb", "top_spef", "shift_sdc"], "scan shift mode at TT"),
+    ("dcv.shift.fast.sdc", ["top_odb", "top_spef", "shift_sdc"], "scan shift mode at FF"),
     ("power/workload.rpt", ["top_v", "top_spef", "tile_v", "tile_spef"], "power at full load"),
     ("power/idle.rpt", ["top_v", "top_spef", "tile_v", "tile_spef"], "power when idle"),
     ("power/mask.rpt", ["top_v", "top_spef", "tile_v", "tile_spef"], "power of the half-masked layer"),
@@ -136,12 +140,15 @@ def main():
               "as 0.",
               "- flow/sdc/dcv.func.sdc and dcv.shift.sdc source the sign-off installation's sdc.tcl, which places "
               "each port budget at",
-              "  the mean clock arrival of the routed tree. That file is not shipped: dcv.func.sdc and dcv.shift.sdc "
-              "here were read on",
-              "  the final database at SS, TT and FF and written again, so each budget names its reference "
-              "register pin (-reference_pin).",
-              "  They hold for this database only, and give times in ps and capacitances in fF, the units of "
-              "the kit's Liberty views.",
+              "  the register nearest the mean clock arrival of the routed tree. That file is not shipped: each "
+              "mode was read on the final",
+              "  database at SS, TT and FF, one corner a session as sign-off reads it, and written again, so each "
+              "budget names its",
+              "  reference register pin (-reference_pin). Every budget and reference equals the one in sign-off's "
+              "run of that mode",
+              "  and corner (scripts/handoff_sdc_check.py). The files hold for this database only, and give times "
+              "in ps and",
+              "  capacitances in fF, the units of the kit's Liberty views.",
               "- Power is reported at TT, the corner of sign-off's power check, on activity from gate-level "
               "runs of each tile and from the RTL simulation for the top (power/summary.rpt).",
               "- The top's IR drop was computed with each rail fed at the bump pattern that the integration notes "

@@ -1,13 +1,17 @@
-# CORNERS
-define_corners slow typical fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
+# ONE CORNER
+# Sign-off reads each mode at each corner in a session of its own, and places
+# every budget at the register nearest that corner's mean clock arrival. With
+# several corners loaded the helper picks one register for all of them, so each
+# corner's constraints are written in a session of their own as well.
+set corner $::env(VIEW_CORNER)
+set libraries [dict create slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES]
+foreach lib $::env([dict get $libraries $corner]) {
+  read_liberty $lib
 }
-foreach lib [list {*}$::env(TC_NLDM_LIB_FILES) {*}$::env(DCV_SRAM_LIBS) $::env(DCV_TILE_VIEWS)/dcv_tile_typical.lib] {
-  read_liberty -corner typical $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+if {$corner eq "typical"} {
+  foreach lib [list {*}$::env(DCV_SRAM_LIBS) $::env(DCV_TILE_VIEWS)/dcv_tile_typical.lib] {
+    read_liberty $lib
+  }
 }
 read_db $::env(VIEW_ODB)
 read_spef $::env(VIEW_SPEF)
@@ -15,8 +19,8 @@ read_spef $::env(VIEW_SPEF)
 # CONSTRAINTS
 # The mode's SDC places its port budgets at the mean clock arrival of the
 # routed tree, through procedures of the sign-off installation. It is read on
-# the final database with its parasitics at every corner and written out
-# again, so that each budget names its reference register pin in plain SDC.
+# the final database with its parasitics and written out again, so that each
+# budget names its reference register pin in plain SDC.
 #
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, so with the scan enable held on its port the gated registers would be

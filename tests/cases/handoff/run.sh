@@ -5,7 +5,9 @@
 # judged and the tile's with the digest of other content. The GDS check must
 # fail on a tile whose layout moved in the top (moved_shape.py, with klayout).
 # Publishing must stop when a file changed after the views were written from
-# it, and leave no hand-off folder.
+# it, and leave no hand-off folder. The constraint check must pass a written
+# SDC in ps against the same budgets in ns, fail one with another reference
+# register, and stop when sign-off's file is missing.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
@@ -43,7 +45,31 @@ if [[ $status -eq 0 ]] || ! grep -q "A file changed after the views" <<< "$outpu
 fi
 rm -rf "$work"
 
+output=$(python3 scripts/handoff_sdc_check.py --pair $cases/written.sdc=$cases/judged.sdc)
+status=$?
+if [[ $status -ne 0 ]] || ! grep -q "^PASS $cases/written.sdc: 4 budgets" <<< "$output"; then
+  echo "equal budgets: status $status, expected 0 with four budgets"
+  echo "$output"
+  failed=1
+fi
+
+output=$(python3 scripts/handoff_sdc_check.py --pair $cases/written_other_reference.sdc=$cases/judged.sdc)
+status=$?
+if [[ $status -ne 1 ]] || ! grep -q "coarse_tvalid on clk -max: reference u_core/early" <<< "$output"; then
+  echo "other reference: status $status, expected 1 naming the budget of coarse_tvalid"
+  echo "$output"
+  failed=1
+fi
+
+output=$(python3 scripts/handoff_sdc_check.py --pair $cases/written.sdc=$cases/missing.sdc)
+status=$?
+if [[ $status -ne 2 ]] || ! grep -q "^ERROR $cases/missing.sdc" <<< "$output"; then
+  echo "missing sign-off SDC: status $status, expected 2 naming the file"
+  echo "$output"
+  failed=1
+fi
+
 "${PYTHON_EXE:?PYTHON_EXE must name a Python with the klayout module}" $cases/moved_shape.py || failed=1
 
 [[ $failed -eq 0 ]] || exit 1
-echo "hand-off database check: stops on a changed digest, on a missing report and on an input changed after the views"
+echo "hand-off database check: stops on a changed digest, on a missing report and on an input changed after the views; constraint check: fails another reference register and stops on a missing file"

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1000.0000 [get_ports {clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_core/near_mean$_DFF_P_/CLK}] [get_ports {coarse_tvalid}]
+set_input_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_core/near_mean$_DFF_P_/CLK}] [get_ports {coarse_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_core/near_mean$_DFF_P_/CLK}] [get_ports {coarse_tready}]
+set_output_delay 450.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_core/near_mean$_DFF_P_/CLK}] [get_ports {coarse_tready}]
