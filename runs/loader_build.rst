@@ -105,7 +105,21 @@ In flat timing, the worst setup path at SS is the tile's own multiplier path abo
 Hand-off shift constraints
 --------------------------
 
-The written ``dcv.shift.sdc`` now counts the register port's budgets from ``u_regs/u_cfg/read_data_q[28]``, the register that sign-off's shift-mode constraints take at each corner, and the same one as in ``dcv.func.sdc``. The hand-off script held the enable at 6,202 pins, the SE pins of 6,186 scan flops and the 16 tiles' ``scan_en``. The ``clk`` budgets count from ``u_wgt_fanout/g_quadrant[2].lanes[71]`` in both modes, while sign-off takes a different register near the mean at each corner, because the hand-off reads the three corners in one session. The arrival difference between the two registers was not measured.
+The written ``dcv.shift.sdc`` now counts the register port's budgets from ``u_regs/u_cfg/read_data_q[28]``, the register that sign-off's shift-mode constraints take at each corner, and the same one as in ``dcv.func.sdc``. The hand-off script held the enable at 6,202 pins, the SE pins of 6,186 scan flops and the 16 tiles' ``scan_en``. The ``clk`` budgets count from ``u_wgt_fanout/g_quadrant[2].lanes[71]`` in both modes, while sign-off takes a different register near the mean at each corner, because the hand-off read the three corners in one session. The arrival difference between the two registers was not measured, and the next section removes the difference.
+
+Hand-off constraints by corner
+------------------------------
+
+Sign-off reads each mode at each corner in a session of its own, so its ``clk`` budgets count from a different register at each corner: ``u_act_fanout/g_row[2].row_act[235]`` at SS, ``g_row[3].row_act[161]`` at TT and ``g_row[1].row_act[213]`` at FF, in both modes. At 65c8721 the hand-off writes each mode once for each corner, each in a session with that corner's libraries alone, and ``make handoff-publish`` compares every port budget and its reference register with sign-off's effective constraints of the same mode and corner (``scripts/handoff_sdc_check.py``). ``make handoff`` at 65c8721 on the same databases and sign-off reports (17 minutes)::
+
+    PASS hand-off databases: 14 files, as judged by sign-off of dcv, dcv_tile
+    PASS .../dcv.func.slow.sdc: 648 budgets as in build/signoff/dcv/timing/func/SS/effective.sdc, reference pins u_act_fanout/g_row[2].row_act[235]$_DFF_P_/CLK, u_regs/u_cfg/read_data_q[28]$_SDFF_PN0_/CLK
+    PASS .../dcv.func.typical.sdc: 648 budgets as in build/signoff/dcv/timing/func/TT/effective.sdc, reference pins u_act_fanout/g_row[3].row_act[161]$_DFF_P_/CLK, ...
+    PASS .../dcv.func.fast.sdc: 648 budgets as in build/signoff/dcv/timing/func/FF/effective.sdc, reference pins u_act_fanout/g_row[1].row_act[213]$_DFF_P_/CLK, ...
+    PASS .../dcv.shift.slow.sdc, dcv.shift.typical.sdc, dcv.shift.fast.sdc: the same registers
+    wrote /work/rel12/build/handoff/MANIFEST.txt: 27 files
+
+The six SDC files take the place of ``dcv.func.sdc`` and ``dcv.shift.sdc``. Against the hand-off of the previous section, every other file is byte for byte the same, the power reports included. Each new file differs from the former file of its mode only in the ``clk`` reference register and in one pair of SRAM derates that the former wrote once for each corner it had loaded. The check failed the former files (484 of 648 budgets with another reference register at each corner) and fails the bad cases in ``tests/cases/handoff``.
 
 Second release run
 ------------------

@@ -308,7 +308,7 @@ Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold 
      - record_11.rst
    * - tile and top (coarse loader fix, hand-off shift constraints)
      - tile stages at 70c8e13, top and sign-off at 1f53ccb, ``make signoff`` in a fresh clone, 2 h 40 min
-     - GDS of both levels; SIGNOFF PASS dcv_tile (release); the top's first release run fails ``record`` alone (cell area 2.3% below), SIGNOFF PASS dcv in a recording run and then in a release run (30 checks) on the same databases; every own check passes; hand-off views
+     - GDS of both levels; SIGNOFF PASS dcv_tile (release); the top's first release run fails ``record`` alone (cell area 2.3% below), SIGNOFF PASS dcv in a recording run and then in a release run (30 checks) on the same databases; every own check passes; hand-off views (27 files at 65c8721, an SDC file for each mode and corner, every budget as sign-off's)
      - tile +10.0, top +24.2 (sign-off); flat +10.0 at SS
      - 0
      - tile +9.4, top +2.4 (sign-off); flat +6.2

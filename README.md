@@ -42,7 +42,7 @@ The build at commit 1f53ccb (`runs/loader_build.rst`):
 - `make signoff` in a fresh clone with an empty `build/`. The tile's stages ran first, at 70c8e13, whose tile inputs are those of 1f53ccb by their stage keys. The top's tree stage stopped once on this machine's OpenROAD (EST-0104 after pins were moved in the database), which 1f53ccb mends. The second `make signoff` kept the tile's stages and built the top from synthesis. The tile's stages took 45 minutes and the top's 70, and the top's sign-off, the own checks and the hand-off views 45 more, 2 h 40 min in all.
 - `SIGNOFF PASS dcv_tile` (28 checks, `record` 21 of 21). The top's release run passed every check but `record`, because its cell area fell 2.3% below the recorded 4,592.5 um2. Its figures were recorded from the same databases in a run of their own (`SIGNOFF PASS dcv`, 29 checks) and committed in `runs/signoff.csv`. A second release run of the top failed `levels` and `record` because a repeated tile release run emptied the tile's sign-off folder while it ran. A third, alone on the same databases at 45c1e6a, gave `SIGNOFF PASS dcv` (30 checks, `record` 22 of 22), and `make handoff-publish` published the hand-off, 23 files (`runs/loader_build.rst`).
 - Every own check passes: flat timing in both modes at SS and FF, the flat clock, the view check at every tile pin and block port, clock gating, SLVT, the power ratios, the channels and both scan flushes.
-- The hand-off's shift constraints now count every budget from a clocked register, the register port's from the same register as sign-off's.
+- The hand-off has one SDC file for each mode and corner, written as sign-off reads them. Its shift constraints count every budget from a clocked register, and at 65c8721 every budget and reference register of the six files equals sign-off's for the same mode and corner. `make handoff` at 65c8721 published 27 files from the same databases (`runs/loader_build.rst`).
 
 Open:
 
