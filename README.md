@@ -70,7 +70,7 @@ Sign-off of both levels from a clean checkout, to GDS, with the project's own ch
 make signoff
 ```
 
-`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make handoff` writes the views of both levels into `build/handoff/` (GDS, LEF, Liberty for each corner, netlists with and without supplies, SPEF, SDC, power reports and `MANIFEST.txt`) in two steps: `make handoff-views` writes them and measures power in `build/handoff-work/`, recording the digest of every file it reads, and `make handoff-publish` fills `build/handoff/` only when none of those files has changed since and each final database is the one that its level's sign-off judged. `make signoff` runs the first step and the own checks, in two streams, beside the top's sign-off, and the second after it. The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
+`make signoff` and `make` build a stage only when the content of its inputs has changed since it last succeeded: `scripts/stage_key.py` keeps a key for each stage in `build/flow/keys/`, a digest of the level's input files and the tools' versions, so a build that stopped goes on from the last finished stage, and a stage run by hand drops its own key and the later ones. `make handoff` writes the views of both levels into `build/handoff/` (GDS, LEF, Liberty for each corner, netlists with and without supplies, SPEF, SDC for each mode and corner, power reports and `MANIFEST.txt`) in two steps: `make handoff-views` writes them and measures power in `build/handoff-work/`, recording the digest of every file it reads, and `make handoff-publish` fills `build/handoff/` only when none of those files has changed since and each final database is the one that its level's sign-off judged. `make signoff` runs the first step and the own checks, in two streams, beside the top's sign-off, and the second after it. The flow also runs stage by stage, each stage restarting from the saved database of the stage before:
 
 ```
 make tile-synth tile-floorplan tile-place tile-report tile-cts tile-route tile-power tile-final tile-views
