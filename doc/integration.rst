@@ -15,7 +15,7 @@ The DMA gathers the coarse volume, the skip volume and the weights into the stre
 
 The coarse stream carries each coarse row up to four times, because every window holds four rows. At most 272 coarse beats and 256 skip beats are needed every 432 cycles, so a DMA that keeps both streams at one beat a cycle whenever ``tready`` is high never limits throughput. How far the block runs ahead while ``fine_tready`` is low is given in the interface document (Requests that meet).
 
-A layer change costs the 1,728 weight beats, which the block accepts only after the running job's last weight read. The next layer's weights may be queued behind the last coarse beat of a job, but never ahead of it, because the block takes a weight beat offered in place of one of the job's voxel beats and the job then stops.
+A layer change costs the 1,728 weight beats, which the block accepts only after the running job's last weight read. The next set must follow the job's last coarse voxel beat. Otherwise one weight beat may be taken in place of a voxel beat, and the job cannot finish until ``rst_n``.
 
 Register programming
 --------------------
@@ -38,7 +38,7 @@ Clocks and resets
      - requirement
    * - ``clk``
      - SoC core PLL, 1.0 GHz
-     - south edge at x = 184.9 um; the block's tree takes at most 460.5 ps from the pin to a flop or SRAM clock pin at SS (budget 600 ps), with 85.5 ps of skew over all sinks (target under 100 ps)
+     - south edge at x = 184.9 um; the block's tree takes at most 464.4 ps from the pin to a flop or SRAM clock pin at SS (budget 600 ps), with 87.8 ps of skew over all sinks (target under 100 ps), by ``make flat-clock`` on the build at commit 1f53ccb
    * - ``cfg_clk``
      - SoC peripheral clock, 200 MHz
      - asynchronous to ``clk``, south edge
@@ -52,7 +52,7 @@ Clocks and resets
      - SoC test controller
      - 0 in functional operation, 1 in scan shift with both clocks at 200 MHz
 
-``rst_n`` aborts a job, clears the registers and the stream buffers and leaves the weight memory undefined, so the weights must be sent again before the next START. The register master should not write CONTROL while it resets the core, because a START in flight at that moment can be repeated after the reset. ``cfg_rst_n`` resets only the register port. Both resets are taken through the block's own synchronizers into the other clock, so once both have acted after power-up the SoC needs no reset sequencing between them beyond the minimum lengths.
+``rst_n`` aborts a job, clears the registers and the stream buffers and leaves the weight memory undefined, so the next job must have a full weight set ahead of its voxels on the stream. The register master should not write CONTROL while it resets the core, because a START in flight at that moment can be repeated after the reset. ``cfg_rst_n`` resets only the register port. Both resets are taken through the block's own synchronizers into the other clock, so once both have acted after power-up the SoC needs no reset sequencing between them beyond the minimum lengths.
 
 Pins
 ----

@@ -165,7 +165,7 @@ A job is set up by writing SIZE, MASK and the sixteen QUANT registers and is sta
 
 The weights of a layer are sent on the coarse stream as one weight set of 1,728 beats with ``coarse_tuser`` = 1. The block keeps one weight set, and a job runs with the set that stands ahead of its coarse voxels on the stream. After START the job waits, with BUSY at 1, until a coarse voxel beat is offered at the head of the stream. Any weight set offered before that beat, whole or in part, is taken first, so the DMA may send the set before or after the START write. The job then loads QUANT and begins. After ``rst_n`` the block holds no weight set, so the first job must have one on the stream.
 
-During a job the block accepts weight beats only after the job's last weight read, which comes during the last strip's second-to-last tap, so a layer change costs the 1,728 weight beats. The next set must follow the job's last coarse voxel beat. The block raises ``coarse_tready`` for each of the job's voxel beats before the beat shows its kind, so a weight beat offered in place of one of them is taken as the next beat, and the job then cannot finish until ``rst_n``.
+During a job the block accepts weight beats only after the job's last weight read, which comes during the last strip's second-to-last tap, so a layer change costs the 1,728 weight beats. The next set must follow the job's last coarse voxel beat. Otherwise one weight beat may be taken in place of a voxel beat, and the job cannot finish until ``rst_n``.
 
 Coarse voxel beats (``coarse_tuser`` = 0) are accepted only while a job is running. Skip beats are accepted only while a job is running. A beat that arrives earlier waits with ``tready`` low.
 
@@ -208,7 +208,7 @@ Requests that meet
    * - weight beats after a job's last coarse voxel beat
      - held with ``coarse_tready`` low until the job's last weight read, then accepted while the job finishes
    * - weight beat before a job's last coarse voxel beat
-     - taken in place of the voxel beat, after which the job cannot finish until ``rst_n``
+     - forbidden. One weight beat may be taken, and the job cannot finish until ``rst_n``
    * - coarse voxel or skip beats while no job is running
      - held with ``tready`` low until a job starts
    * - coarse or skip beats beyond what the job needs
@@ -225,7 +225,7 @@ Resets
 
 Both resets are synchronous and active low. ``rst_n`` must be held low for at least 32 ``clk`` cycles, and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, so that each reaches the other domain's synchronizer and clears every handshake in flight. Both clocks must run during either reset. ``cfg_clk`` may stop while no register transfer is in flight. At power-up, ``cfg_rst_n`` must be asserted before ``rst_n`` is released, because the register port's power-up state is random and could forward a transfer once the core leaves reset.
 
-``rst_n`` alone aborts any job, clears every register to its reset value, empties the stream buffers (partly received beats are lost) and leaves the weight memory undefined, so a full weight set must be sent before the next START. The register port keeps its state. A register transfer in flight when ``rst_n`` is asserted is acknowledged exactly once. Its access may be performed before the reset, and then cleared by it, after the reset, or both, because the port side repeats a request whose acknowledge was cleared by the reset. A START in flight is therefore able to start a job right after the reset, before any weights are loaded, so the master must not write CONTROL while it resets the core, or must reset again if BUSY reads 1 afterwards. A master that holds ``reg_req`` high after its acknowledge, across the reset, is not acknowledged again and its access is not performed again.
+``rst_n`` alone aborts any job, clears every register to its reset value, empties the stream buffers (partly received beats are lost) and leaves the weight memory undefined, so the next job must have a full weight set ahead of its voxels on the stream. The register port keeps its state. A register transfer in flight when ``rst_n`` is asserted is acknowledged exactly once. Its access may be performed before the reset, and then cleared by it, after the reset, or both, because the port side repeats a request whose acknowledge was cleared by the reset. A START in flight is therefore able to start a job right after the reset, before any weights are loaded, so the master must not write CONTROL while it resets the core, or must reset again if BUSY reads 1 afterwards. A master that holds ``reg_req`` high after its acknowledge, across the reset, is not acknowledged again and its access is not performed again.
 
 ``cfg_rst_n`` alone resets the register port. A running job and the register values are not affected. A register transfer in flight when ``cfg_rst_n`` is asserted is never acknowledged, and its write may or may not have been performed. After the reset the port accepts a request only once it has seen ``reg_req`` low, so the master, which shares this reset, must lower ``reg_req`` during it.
 

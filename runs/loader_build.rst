@@ -10,7 +10,7 @@ Changes in the build
 - Hand-off shift constraints (c17f7bd). While the shift mode is read, the scan enable is held on the scan flops' SE pins and the tiles' ``scan_en`` pins, so the gated registers stay clocked.
 - Top clock tree (1f53ccb). This machine's OpenROAD stops ``insert_buffer`` with EST-0104 (inconsistent parasitics state) once clock pins have been moved in the database. The slew repair now estimates parasitics again after it moves sinks onto a shared leaf. The failure was reproduced on this build's ``4_1_tree.odb`` with one moved pin, and the same script passed with the estimate added.
 
-A weight beat offered in place of one of a running job's voxel beats is still taken (``signoff/pending``). ``coarse_tready`` is a flop, and a path from ``coarse_tuser`` to it does not fit the coarse ports' budgets. The three cells that such a path needs at least (input buffer, AOI21, output buffer), timed at SS with no wire against 450 ps in and 450 ps out, gave -10.6 ps in LVT and +3.4 ps in SLVT.
+A weight set offered ahead of a running job's last coarse voxel beat may have one beat taken in place of a voxel beat, after which the job cannot finish until ``rst_n``; when the loader is ahead of the stream, the beat is held instead. The requirements carry the weights on the coarse stream between layers, so the specification makes that order forbidden input, and the item that ``signoff/pending`` held for it at this build was removed after it. ``coarse_tready`` is a flop, and a path from ``coarse_tuser`` to it does not fit the coarse ports' budgets. The three cells that such a path needs at least (input buffer, AOI21, output buffer), timed at SS with no wire against 450 ps in and 450 ps out, gave -10.6 ps in LVT and +3.4 ps in SLVT.
 
 Build
 -----

@@ -46,7 +46,6 @@ The build at commit 1f53ccb (`runs/loader_build.rst`):
 
 Open:
 
-- A weight beat that the DMA offers in place of one of a running job's coarse voxel beats is taken, where the interface would hold it until the job's last weight read (`signoff/pending`). `coarse_tready` is a flop raised for the next voxel beat before the beat shows its kind. A path from `coarse_tuser` to `coarse_tready` does not fit the coarse ports' 450 ps budgets at SS, and waiting for each beat to show its kind would halve the coarse stream's rate. The interface and the integration notes state the stream order that avoids it.
 - The tile's constraints and sign-off entry load every output with 4 fF, while the top hangs up to 24.5 fF of wire on `result_data` and 5.7 fF on `scan_out`. Only the leakage recovery, which times every output at 30 fF, and flat timing see the larger load inside the tile.
 - The top's hold slack at sign-off is +2.4 ps at FF, on tile 14's `result_data` into the result path.
 - Glitch power is left out of the budgets. A timed run of tile 0 over 500 cycles of the sustained job gave 25% more than the zero-delay run.
